@@ -1,0 +1,522 @@
+dharana_qm interface
+====================
+
+dharana_qm takes ATM cells from header lookup on its west edge, queues them per
+circuit and streams each admitted cell east to the cell-memory controller
+together with the slot that it will occupy in the controller's 4,096-cell
+SSRAM. The scheduler on the north edge dequeues cells by circuit and releases
+their slots once the controller has read them. When every slot is in use, the
+longest queue loses its tail frame (push-out). This document gives everything
+that you can see at the ports, fully enough to verify the block from. The
+plan describes how it is built.
+
+Clocks and ports
+----------------
+
+The block has two clocks. ``clk_core`` runs at 100 MHz and clocks everything
+except the west port. ``clk_line`` comes from the framers at 77.76 MHz and is
+asynchronous to ``clk_core``. Every port is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_line``
+     - in
+     - 1
+     - 
+     - line clock
+   * - ``cin_valid``
+     - in
+     - 1
+     - clk_line
+     - word offered
+   * - ``cin_ready``
+     - out
+     - 1
+     - clk_line
+     - word accepted when high together with ``cin_valid``
+   * - ``cin_first``
+     - in
+     - 1
+     - clk_line
+     - word 0 of a cell
+   * - ``cin_circuit``
+     - in
+     - 9
+     - clk_line
+     - circuit index, sampled with word 0 only
+   * - ``cin_data``
+     - in
+     - 32
+     - clk_line
+     - cell word
+   * - ``cm_valid``
+     - out
+     - 1
+     - clk_core
+     - word offered to the controller
+   * - ``cm_ready``
+     - in
+     - 1
+     - clk_core
+     - controller takes the word
+   * - ``cm_first``
+     - out
+     - 1
+     - clk_core
+     - word 0 of a cell
+   * - ``cm_slot``
+     - out
+     - 12
+     - clk_core
+     - slot of the cell, on every word
+   * - ``cm_data``
+     - out
+     - 32
+     - clk_core
+     - cell word
+   * - ``sch_deq_valid``
+     - in
+     - 1
+     - clk_core
+     - dequeue request
+   * - ``sch_deq_ready``
+     - out
+     - 1
+     - clk_core
+     - request accepted when high together with ``sch_deq_valid``
+   * - ``sch_deq_circuit``
+     - in
+     - 9
+     - clk_core
+     - circuit to dequeue from
+   * - ``sch_rsp_valid``
+     - out
+     - 1
+     - clk_core
+     - response, one cycle, never stalled
+   * - ``sch_rsp_slot``
+     - out
+     - 12
+     - clk_core
+     - slot of the dequeued cell
+   * - ``sch_rsp_eof``
+     - out
+     - 1
+     - clk_core
+     - the cell ends a frame
+   * - ``sch_rsp_clp``
+     - out
+     - 1
+     - clk_core
+     - the cell's CLP bit
+   * - ``sch_rsp_empty``
+     - out
+     - 1
+     - clk_core
+     - no cell could be dequeued; slot, EOF and CLP are 0
+   * - ``sch_rel_valid``
+     - in
+     - 1
+     - clk_core
+     - slot release
+   * - ``sch_rel_ready``
+     - out
+     - 1
+     - clk_core
+     - release accepted when high together with ``sch_rel_valid``
+   * - ``sch_rel_slot``
+     - in
+     - 12
+     - clk_core
+     - slot to return
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_line_n``
+     - in
+     - 1
+     - async
+     - line reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - scan chain outputs
+
+All handshakes are the usual valid/ready kind: a transfer takes place on a
+rising clock edge at which both are high, and a sender keeps its word stable
+while valid is high and ready is low. ``sch_rsp_valid`` has no ready, so the
+scheduler must take every response. In functional mode ``test_mode`` and
+``scan_en`` are held at 0, and ``scan_out`` is 0 in the RTL. The scan chains
+are stitched in the layout, and ``scan_in[i]`` then feeds ``scan_out[i]``.
+
+Cells
+-----
+
+A cell is 13 words of 32 bits. Word 0 is the ATM UNI header without the HEC,
+and words 1 to 12 are the 48-byte payload, first byte in bits 31:24.
+
+.. list-table:: Word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use in the block
+   * - 31:28
+     - GFC
+     - passed on
+   * - 27:20
+     - VPI
+     - passed on
+   * - 19:4
+     - VCI
+     - passed on
+   * - 3:1
+     - PTI
+     - bit 1 (PTI bit 0, the AAL5 end-of-frame indication) is the cell's EOF
+   * - 0
+     - CLP
+     - stored with the cell and returned on dequeue
+
+A frame is the run of a circuit's cells up to and including the next cell
+with EOF set. The block looks at no other header field, so the
+circuit index comes only from ``cin_circuit``. Every cell passes east with its
+13 words unchanged.
+
+West port
+---------
+
+A cell starts with a word that has ``cin_first`` high; ``cin_circuit`` is
+sampled with that word. The next 12 accepted words are words 1 to 12, with
+``cin_first`` low. Two mistakes in framing are handled:
+
+* An accepted word with ``cin_first`` high before word 12 drops the partial
+  cell and starts a new cell with this word.
+* An accepted word with ``cin_first`` low while the port waits for word 0 is
+  dropped.
+
+Neither is counted. ``cin_ready`` stays high inside a cell. It can fall only
+at a cell boundary, when the four-cell crossing buffer is full. It is low
+while either reset is asserted and until the core has finished its
+initialization. The core drains one cell every 13 core cycles (130 ns), and a
+line cell takes at least 13 line cycles (167 ns), so ``cin_ready`` falls in
+normal operation only when the holding FIFO is full.
+
+A cell whose word 12 is accepted at a ``clk_line`` edge becomes available to
+the core two to three ``clk_core`` edges later. Only whole cells cross
+between the clocks.
+
+Cell time
+---------
+
+The core works in a cell time of 13 ``clk_core`` cycles, numbered phase 0 to
+12. Phase 0 falls in the cycle in which ``sch_rel_ready`` first rises after
+a core reset and then every 13 cycles. The core takes a cell from the
+crossing only at phase 0, into the holding FIFO of 39 cells, and admits at
+most one cell per cell time, from the head of the holding FIFO.
+
+Admission
+---------
+
+Each cell at the head of the holding FIFO is decided once per cell time, in
+the order that the cells arrived, from the circuit's state and depth. The
+depth of a circuit counts its cells that are admitted and not yet dequeued or
+pushed out. Each circuit has a threshold (reset value 4096, so that no cell
+is discarded by threshold). The outcomes, in order of precedence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - circuit 0
+     - management cell: consumed, never sent east (see Management)
+   * - circuit index at or above ``CIRCUITS``
+     - discarded and counted
+   * - the circuit is discarding the rest of a frame
+     - discarded and counted; the frame's EOF cell ends the discard, and is
+       itself discarded too unless the discard keeps the EOF
+   * - first cell of a frame and the circuit is under push-out
+     - the whole frame is discarded (the rest of it by the discarding flag)
+   * - first cell of a frame and depth at or above the threshold
+     - early packet discard: the whole frame is discarded
+   * - later cell of a frame and depth at or above the threshold
+     - partial packet discard: this cell and the rest of the frame are
+       discarded except the EOF cell, which is queued to close the frame
+   * - otherwise, a slot is free
+     - admitted: takes a slot, counts in the depth, streams east
+   * - otherwise
+     - waits at the head and is decided again in the next cell time
+
+A cell is the first of its frame when the circuit's previous cell at the
+west port (admitted or discarded) had EOF set, or when it is the circuit's
+first cell since a core reset. The EOF cell that closes a partly discarded
+frame is admitted whatever the depth, and waits for a slot like any cell.
+The depth that admission compares counts every cell admitted in an earlier
+cell time and every dequeue and push-out decrement made at least three cycles
+before the decision; a decrement made later may or may not be counted.
+
+Cells that wait for a slot hold up every cell behind them. A waiting cell
+starts push-out (see Push-out) if push-out is enabled.
+
+East port
+---------
+
+An admitted cell streams east as 13 words, word 0 with ``cm_first`` high,
+each word with the cell's slot on ``cm_slot``. Words of one cell follow each
+other whenever ``cm_ready`` is high, and cells leave in the order in which they
+were admitted. When the holding FIFO is empty, a slot is free and
+``cm_ready`` is high, word 0 is at the east port at most 8 core cycles after
+the phase 0 at which it left the crossing. Draining a full holding FIFO with
+``cm_ready`` high, one cell leaves every 13 cycles.
+
+A slot is linked into its circuit's queue only after the cell's word 12 has
+been accepted at the east port, so that no dequeue can return a slot whose
+cell the controller has not received.
+
+Dequeue
+-------
+
+A request names a circuit. The response gives the slot at the head of that
+circuit's queue, its EOF and CLP, and removes the cell from the queue, or
+gives ``sch_rsp_empty`` when there is no cell to dequeue. Responses come in
+request order, at most 16 cycles after the request is accepted. The block
+accepts one request per cell time, so ``sch_deq_ready`` is low for the rest
+of a cell time after a request is accepted. With back-to-back requests one
+response comes every 13 cycles.
+
+A dequeue sees only linked cells. A cell whose word 12 has been accepted at
+the east port is linked within 26 cycles; a dequeue of its circuit within
+that window may return it or ``empty``, and the order is free. A circuit
+index at or above ``CIRCUITS`` always answers ``empty``.
+
+The dequeued slot stays allocated until the scheduler releases it.
+
+Release
+-------
+
+A release returns one slot to the free slots. The scheduler must release
+exactly the slots that it was given, each once. After a core reset every
+slot that was dequeued before the reset is void: the scheduler must discard
+its outstanding slots while the block is in reset and release none of them
+afterwards. A slot that is released can be allocated again from the next
+cell time on. The block accepts one release per cell time.
+
+Push-out
+--------
+
+When the cell at the head of the holding FIFO (or a response cell, see
+Management) would be admitted but no slot is free, and push-out is enabled,
+the block picks a victim: the circuit with the largest depth, lowest index on
+ties, never circuit 0, and only with a depth above 0. The choice may be up to
+16 cycles old. If the victim has a cell that is admitted and not yet linked,
+push-out waits until that cell is linked.
+
+Push-out then removes the victim's tail frame, the cells after the last
+queued cell with EOF, or after its last queued EOF cell but one when the
+tail cell has EOF. It returns their slots, one slot every two core cycles,
+and the depth falls with each. The victim's earlier frames stay queued.
+The push-out counter counts every slot that push-out returns.
+
+* If the tail frame is still arriving, the rest of it is discarded through its
+  EOF cell, which is discarded too.
+* If the scheduler has already dequeued the first part of the tail frame,
+  the frame's EOF is kept, so that the receiver sees a frame boundary: a
+  queued EOF cell stays queued, and an EOF cell still to arrive is queued
+  when it arrives.
+* While push-out runs, a new frame that starts on the victim is discarded
+  whole.
+* While push-out runs, a dequeue of the victim returns its head cell as
+  usual, unless that cell would start the frame being removed; it then
+  answers ``empty``. A dequeue never returns a slot that push-out returns.
+
+When push-out has removed the frame, the next victim is taken only if a cell
+still waits for a slot, and only once the depths show the returned slots.
+
+Management
+----------
+
+Circuit 0 is reserved for management. A cell on circuit 0 is consumed when it
+reaches the head of the holding FIFO and is never queued. Word 1 of the cell
+holds one command; words 0 and 2 to 12 are ignored.
+
+.. list-table:: Command word (word 1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode: 0 none, 1 write threshold, 2 write control, 3 read
+   * - 27:24
+     - tag, returned in the response
+   * - 23:15
+     - circuit
+   * - 14:13
+     - 0
+   * - 12:0
+     - value to write
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Meaning
+   * - threshold, one per circuit
+     - 12:0
+     - 4096
+     - depth at which admission discards
+   * - control
+     - 0
+     - 1
+     - push-out enable
+   * - dropped cells
+     - 31:0
+     - 0
+     - cells discarded at admission, wraps
+   * - pushed-out slots
+     - 31:0
+     - 0
+     - slots returned by push-out, wraps
+   * - free slots
+     - 12:0
+     - 4096
+     - slots that no cell holds
+   * - cycle count
+     - 31:0
+     - 0
+     - ``clk_core`` cycles since the core reset ended, wraps
+
+A write takes effect for every cell that is behind the management cell in the
+holding FIFO. A threshold written for a circuit at or above ``CIRCUITS`` is
+stored and has no effect. An unknown opcode is ignored.
+
+A read is answered by a response cell on circuit 0, a one-cell frame that is
+admitted like any cell in a later cell time, ahead of the holding FIFO's head.
+The scheduler dequeues it from circuit 0, and the controller holds it in its
+slot. Only one response waits at a time; a second read waits at the head of
+the holding FIFO until the first response is admitted. A response is subject
+to circuit 0's threshold and is counted as dropped when that discards it.
+
+.. list-table:: Response cell
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - ``0x00000002``: VPI 0, VCI 0, PTI with end of frame, CLP 0
+   * - 1
+     - the command word as received
+   * - 2
+     - bits 27:16 head slot, bits 11:0 tail slot (valid when not empty)
+   * - 3
+     - bits 28:16 queued EOF cells, bits 12:0 threshold
+   * - 4
+     - bit 31 empty, bit 30 frame arriving, bit 29 discarding, bit 28
+       discard keeps EOF, bit 27 under push-out, bit 26 frame partly
+       dequeued, bit 25 tail cell has EOF, bits 12:0 depth
+   * - 5
+     - dropped cells
+   * - 6
+     - pushed-out slots
+   * - 7
+     - bits 12:0 free slots
+   * - 8
+     - control
+   * - 9
+     - cycle count in the cycle that words 5 to 7 were sampled
+   * - 10 to 12
+     - 0
+
+Words 2 to 4 show the circuit's state within the cell time in which the read
+is consumed; the order against an enqueue, dequeue or push-out of the same
+circuit in that cell time is free. For a circuit at or above ``CIRCUITS``
+the depth reads 0.
+
+Resets
+------
+
+Each clock domain has its own reset. Both clocks must run while a reset is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_line_n`` alone
+     - 8 ``clk_line`` cycles
+     - drops the cell being received at the west port; cells already in the
+       crossing and everything in the core are kept
+   * - ``rst_core_n`` alone
+     - 8 ``clk_core`` and 8 ``clk_line`` cycles
+     - empties every queue, returns every slot, clears the crossing and the
+       cell being received, restores every register to its reset value and
+       voids every slot that the scheduler holds
+   * - both
+     - the longer of the two
+     - as ``rst_core_n``
+
+After ``rst_core_n`` is released the core initializes its circuit state, which
+takes about 520 cycles. No port accepts a transfer while the logic behind it
+is in reset or initializing: ``cin_ready``, ``sch_deq_ready`` and
+``sch_rel_ready`` are low, and ``cm_valid`` and ``sch_rsp_valid`` are low.
+Any access in the first cycle after a port's ready rises is accepted
+normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - enqueue and dequeue of one circuit
+     - a dequeue returns a cell only once it is linked; within the linking
+       window the order is free
+   * - dequeue and push-out of one circuit
+     - as in Push-out: the dequeue takes the head, push-out the tail frame,
+       and no slot goes to both
+   * - release and allocation
+     - a released slot can be allocated from the next cell time on
+   * - management write and admission of one circuit
+     - cells ahead of the management cell use the old value, cells behind it
+       the new one
+   * - management read and any change of one circuit
+     - order free within the cell time of the read
+   * - admission and push-out of the victim
+     - admitted cells of the victim are linked before push-out starts; during
+       push-out its new frames are discarded
+   * - line reset and a cell being committed to the crossing
+     - the cell is committed whole or dropped whole
