@@ -231,8 +231,9 @@ line cell takes at least 13 line cycles (167 ns), so ``cin_ready`` falls in
 normal operation only when the holding FIFO is full.
 
 A cell whose word 12 is accepted at a ``clk_line`` edge becomes available to
-the core two to three ``clk_core`` edges later. Only whole cells cross
-between the clocks.
+the core in the cycle that starts at the third or fourth ``clk_core`` edge
+after it, or the fifth if the first synchronizer stage misses its first
+sample (22.9 to 42.9 ns). Only whole cells cross between the clocks.
 
 Cell time
 ---------

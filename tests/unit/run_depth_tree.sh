@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Depth counter and comparison tree unit test
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit_depth_tree}
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+jobs=${JOBS:-4}
+result=0
+
+mkdir -p "$build"
+
+# Build one size of the testbench
+compile() {
+  local name=$1
+  local circuits=$2
+  echo "build: $name (CIRCUITS $circuits)"
+  if ! verilator --binary --timing -j "$jobs" --Mdir "$build/$name" \
+      -DFUNCTIONAL -DUNIT_DELAY= \
+      --top-module tb_qm_depth_tree -GCIRCUITS="$circuits" \
+      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+      "$root/rtl/qm_clock_gate.sv" \
+      "$root/rtl/qm_depth.sv" \
+      "$root/rtl/qm_max_tree.sv" \
+      "$root/tests/unit/tb_qm_depth_tree.sv" \
+      > "$build/$name.build.log" 2>&1; then
+    tail -n 20 "$build/$name.build.log"
+    echo "FAIL: $name does not build"
+    result=1
+    return 1
+  fi
+}
+
+# Run a build and expect PASS
+run_clean() {
+  local name=$1
+  shift
+  echo "run: $name $*"
+  "$build/$name/Vtb_qm_depth_tree" "$@" 2>&1 | tee "$build/$name.run.log"
+  if [ "${PIPESTATUS[0]}" -ne 0 ] || ! grep -q '^PASS' "$build/$name.run.log"; then
+    echo "FAIL: $name"
+    result=1
+  fi
+}
+
+# Run a build that must stop on the depth assertion
+run_assertion() {
+  local name=$1
+  local plusarg=$2
+  local word=$3
+  echo "run: $name +$plusarg"
+  "$build/$name/Vtb_qm_depth_tree" "+$plusarg" > "$build/$name.$plusarg.log" 2>&1
+  local status=$?
+  cat "$build/$name.$plusarg.log"
+  if [ "$status" -eq 0 ] || ! grep -q "Assertion failed.*depth counter $word" "$build/$name.$plusarg.log"; then
+    echo "FAIL: the depth assertion did not fire on $plusarg"
+    result=1
+  else
+    echo "ok: the depth assertion fired on $plusarg"
+  fi
+}
+
+if compile c512 512; then
+  run_clean c512 +seed=1
+  run_clean c512 +seed=7
+  run_assertion c512 underflow underflow
+  run_assertion c512 overflow overflow
+fi
+
+if compile c200 200; then
+  run_clean c200 +seed=3
+fi
+
+if [ "$result" -eq 0 ]; then
+  echo "PASS: depth counters and comparison tree"
+else
+  echo "FAIL: depth counters and comparison tree"
+fi
+exit "$result"
