@@ -286,7 +286,10 @@ cell time and every dequeue and push-out decrement made at least three cycles
 before the decision; a decrement made later may or may not be counted.
 
 Cells that wait for a slot hold up every cell behind them. A waiting cell
-starts push-out (see Push-out) if push-out is enabled.
+starts push-out (see Push-out) if push-out is enabled. While ``cm_ready`` is
+low, admission makes no decision in a cell time in which two admitted cells
+have not yet finished at the east port. Which free slot a cell is given is
+not specified.
 
 East port
 ---------
@@ -316,7 +319,9 @@ response comes every 13 cycles.
 
 A dequeue sees only linked cells. A cell whose word 12 has been accepted at
 the east port is linked within 26 cycles; a dequeue of its circuit within
-that window may return it or ``empty``, and the order is free. A circuit
+that window may return it or ``empty``, and the order is free. The one
+exception is an EOF cell that push-out keeps for the victim while push-out
+runs (see Push-out): it is linked when push-out ends. A circuit
 index at or above ``CIRCUITS`` always answers ``empty``.
 
 The dequeued slot stays allocated until the scheduler releases it.
@@ -359,8 +364,17 @@ The push-out counter counts every slot that push-out returns.
   usual, unless that cell would start the frame being removed; it then
   answers ``empty``. A dequeue never returns a slot that push-out returns.
 
-When push-out has removed the frame, the next victim is taken only if a cell
-still waits for a slot, and only once the depths show the returned slots.
+* A frame under partial packet discard that push-out catches loses its EOF
+  cell too, unless the frame is partly dequeued.
+
+A victim once chosen is pushed out even if a release ends the shortage
+before push-out starts. A victim found empty, or with nothing that push-out
+may remove (only the kept EOF cell of a partly dequeued frame), returns no
+slot, and the waiting cell then waits for a release or for another longest
+queue. Slots that push-out returns can be allocated from the next admission
+on. When push-out has removed the frame, the next victim is taken only if a
+cell still waits for a slot, and only once the depths show the returned
+slots.
 
 Management
 ----------
