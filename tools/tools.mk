@@ -1,0 +1,10 @@
+# Synthesis and layout commands
+
+# Synthesis reads a Tcl script of its own
+SYNTH_TOOL ?= gatesyn
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+# The router takes OpenROAD's Tcl, one stage script at a time
+LAYOUT_TOOL ?= laypnr
+LAYOUT = $(LAYOUT_TOOL) -exit
+
