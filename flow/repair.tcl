@@ -1,0 +1,58 @@
+# Timing-driven repair
+
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+read_liberty $::env(LIB_SLOW)
+read_liberty $::env(SRAM_LIB)
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Fix the port-0 registers in their strips
+# The strip groups have placed them. The legalizer keeps every other cell
+# out of a group's region, so the registers are legalized and fixed where
+# they are, and the groups are dissolved to let repair buffer the macro
+# pins inside the strips.
+detailed_placement
+set block [ord::get_db_block]
+set fixed 0
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+puts "repair: $fixed port-0 registers fixed in their strips"
+
+# Buffer the ports
+# Every switching port gets its own buffer next to the pin.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# Repair slew, load and fanout, then setup at the slow corner
+repair_design
+estimate_parasitics -placement
+repair_timing -setup
+
+# Repair again after legalization
+# Repair places new cells between their pins, often over a macro, and
+# legalization then moves them out by up to a few hundred microns.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup
+report_wns
+report_tns
+
+# Save
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
