@@ -333,8 +333,8 @@ A release returns one slot to the free slots. The scheduler must release
 exactly the slots that it was given, each once. After a core reset every
 slot that was dequeued before the reset is void: the scheduler must discard
 its outstanding slots while the block is in reset and release none of them
-afterwards. A slot that is released can be allocated again from the next
-cell time on. The block accepts one release per cell time.
+afterwards. A slot that is released can be allocated again within two cell
+times; which cell time is free. The block accepts one release per cell time.
 
 Push-out
 --------
@@ -436,7 +436,8 @@ holding FIFO. A threshold written for a circuit at or above ``CIRCUITS`` is
 stored and has no effect. An unknown opcode is ignored.
 
 A read is answered by a response cell on circuit 0, a one-cell frame that is
-admitted like any cell in a later cell time, ahead of the holding FIFO's head.
+admitted like any cell in a later cell time, ahead of the holding FIFO's head;
+no cell of the holding FIFO is decided in a cell time that admits a response.
 The scheduler dequeues it from circuit 0, and the controller holds it in its
 slot. Only one response waits at a time; a second read waits at the head of
 the holding FIFO until the first response is admitted. A response is subject
@@ -474,7 +475,9 @@ to circuit 0's threshold and is counted as dropped when that discards it.
 
 Words 2 to 4 show the circuit's state within the cell time in which the read
 is consumed; the order against an enqueue, dequeue or push-out of the same
-circuit in that cell time is free. For a circuit at or above ``CIRCUITS``
+circuit in that cell time is free. During push-out of the circuit the tail
+slot may show the tail from before push-out. Word 7 is sampled before the
+response cell takes its own slot. For a circuit at or above ``CIRCUITS``
 the depth reads 0.
 
 Resets
@@ -524,7 +527,7 @@ Where requests meet
      - as in Push-out: the dequeue takes the head, push-out the tail frame,
        and no slot goes to both
    * - release and allocation
-     - a released slot can be allocated from the next cell time on
+     - a released slot can be allocated within two cell times
    * - management write and admission of one circuit
      - cells ahead of the management cell use the old value, cells behind it
        the new one

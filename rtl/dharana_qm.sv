@@ -1,7 +1,7 @@
 // Ingress queue manager
 
 module dharana_qm #(
-  parameter int CIRCUITS = 512
+  parameter int CIRCUITS = 352
 ) (
   input  logic        clk_core,
   input  logic        clk_line,

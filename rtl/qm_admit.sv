@@ -115,6 +115,7 @@ module qm_admit #(
   logic       discarding_q;
   logic       keep_eof_q;
   logic [4:0] tail_byte_q;
+  logic       marked_q;
 
   always_ff @(posedge clk) begin
     if (phase == 4'd3) begin
@@ -123,6 +124,7 @@ module qm_admit #(
       discarding_q <= state_read_data0[30];
       keep_eof_q <= state_read_data0[31];
       tail_byte_q <= state_read_data0[28:24];
+      marked_q <= victim_active && victim_circuit == cell_circuit_q;
     end
   end
 
@@ -141,7 +143,7 @@ module qm_admit #(
 
   assign decide = cell_valid_q && phase == 4'd4;
   assign first = !arriving_q;
-  assign marked = victim_active && victim_circuit == cell_circuit_q;
+  assign marked = marked_q;
   assign room = unsent_q < 3'd2;
 
   always_comb begin

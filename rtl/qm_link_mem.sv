@@ -207,12 +207,23 @@ module qm_link_mem (
   assign read_data = port0_data[read_bank3_q];
 
   // Select the walk's bank in the cycle after its read
-  logic [2:0] walk_bank_q;
+  // The select is one-hot and registered, so that the late read data pass
+  // one AND-OR level on the walk's loop, and read as 0 when no read was made.
+  logic [7:0] walk_select_q;
 
-  always_ff @(posedge clk) begin
-    walk_bank_q <= walk_slot[11:9];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_select_q <= '0;
+    end else begin
+      walk_select_q <= port1_enable;
+    end
   end
 
-  assign walk_data = port1_data[walk_bank_q];
+  always_comb begin
+    walk_data = '0;
+    for (int b = 0; b < 8; b++) begin
+      walk_data = walk_data | (port1_data[b] & {32{walk_select_q[b]}});
+    end
+  end
 
 endmodule

@@ -72,7 +72,7 @@ module qm_pushout (
 
   // Walk position
   logic [11:0] current_q;
-  logic        first_q;
+  logic        first_read_q;
   logic        read_cycle_q;
   logic        stopped_at_eof_q;
   logic [11:0] stop_slot_q;
@@ -80,24 +80,32 @@ module qm_pushout (
   logic        push_pending_q;
   logic [11:0] push_pending_slot_q;
 
-  // Pick the candidate a cycle ahead of the capture slot
+  // Pick the candidate two cycles ahead of the capture slot and decide in
+  // the cycle before it
   logic [12:0] candidate_depth_q;
+  logic        start_q;
+  logic        start;
 
   always_ff @(posedge clk) begin
-    if (phase == 4'd10) begin
+    if (phase == 4'd9) begin
       candidate_circuit <= max_circuit;
       candidate_depth_q <= max_depth;
     end
   end
 
-  logic start;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= running && state_q == IDLE && phase == 4'd10 && slot_wanted && !slot_available
+                 && enable && candidate_depth_q != 13'd0 && !candidate_unlinked;
+    end
+  end
 
-  assign start = running && state_q == IDLE && phase == 4'd11 && slot_wanted && !slot_available
-                 && enable
-                 && candidate_depth_q != 13'd0 && !candidate_unlinked;
+  assign start = start_q;
 
   assign state_read_valid = start || (state_q == WAIT_CLOSE && phase == 4'd11);
-  assign state_read_circuit = start ? candidate_circuit : victim_circuit;
+  assign state_read_circuit = victim_circuit;
 
   // Capture data at phase 0
   logic        capture;
@@ -116,31 +124,65 @@ module qm_pushout (
   assign keep = tail_complete && partly && frames == 13'd1;
   assign walk_count = read_depth - 13'(keep);
 
-  // Walk step: the entry read in the previous cycle returns now
+  // Walk step: the entry read in the previous cycle returns now, and only
+  // its prev pointer goes on to the next read. The slot it describes is
+  // decided in the next cycle from registers, because the data arrive late.
   logic        step;
-  logic [11:0] previous;
-  logic        entry_eof;
-  logic        entry_clp;
+  logic        examine_q;
+  logic [11:0] examined_q;
+  logic        examined_eof_q;
+  logic        examined_clp_q;
+  logic        examined_first_q;
+  logic        examine;
   logic        take_counted;
-  logic [12:0] count_after_take;
   logic        keep_step;
   logic        stop_empty;
   logic        stop_eof;
   logic        claim;
 
   assign step = state_q == WALK && read_cycle_q;
-  assign previous = walk_data[27:16];
-  assign entry_eof = walk_data[28];
-  assign entry_clp = walk_data[29];
+  assign examine = state_q == WALK && examine_q;
   assign take_counted = victim_take && count_q != 13'd0;
-  assign count_after_take = count_q - 13'(take_counted);
-  assign keep_step = step && first_q && keep_q;
-  assign stop_empty = step && !keep_step && count_after_take == 13'd0;
-  assign stop_eof = step && !keep_step && !stop_empty && !first_q && entry_eof;
-  assign claim = step && !keep_step && !stop_empty && !stop_eof;
+  assign keep_step = examine && examined_first_q && keep_q;
+  assign stop_empty = examine && !keep_step
+                      && (count_q == 13'd0 || (count_q == 13'd1 && take_counted));
+  assign stop_eof = examine && !keep_step && !stop_empty && !examined_first_q && examined_eof_q;
+  assign claim = examine && !keep_step && !stop_empty && !stop_eof;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      examine_q <= 1'b0;
+    end else begin
+      examine_q <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_valid) begin
+      examined_q <= walk_slot;
+      examined_first_q <= first_read_q;
+    end
+    examined_eof_q <= walk_data[28];
+    examined_clp_q <= walk_data[29];
+  end
+
+  // Counts with and without a claim
+  logic [12:0] count_less_take;
+  logic [12:0] count_less_both;
+  logic        last_cell;
+
+  assign count_less_take = count_q - 13'(take_counted);
+  assign count_less_both = count_q - 13'(take_counted) - 13'd1;
+  assign last_cell = take_counted ? count_q == 13'd2 : count_q == 13'd1;
+
+  // The first read of a walk takes the tail, so that the prev pointer goes
+  // straight into its register without a select on the loop.
   assign walk_valid = state_q == WALK && !read_cycle_q;
-  assign walk_slot = current_q;
+  assign walk_slot = first_read_q ? tail_q : current_q;
+
+  always_ff @(posedge clk) begin
+    current_q <= walk_data[27:16];
+  end
 
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,7 +211,7 @@ module qm_pushout (
         end
         WALK: begin
           read_cycle_q <= !read_cycle_q;
-          if (stop_empty || stop_eof || (claim && count_after_take == 13'd1)) begin
+          if (stop_empty || stop_eof || (claim && last_cell)) begin
             state_q <= WAIT_CLOSE;
           end
         end
@@ -191,8 +233,9 @@ module qm_pushout (
     end
   end
 
+  // Load the candidate while idle, so that the capture read needs no select
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (state_q == IDLE && phase == 4'd10) begin
       victim_circuit <= candidate_circuit;
     end
   end
@@ -210,16 +253,16 @@ module qm_pushout (
       keep_q <= keep;
       kept_taken_q <= 1'b0;
       kept_clp_valid_q <= 1'b0;
-      current_q <= state_read_data0[27:16];
-      first_q <= 1'b1;
+      first_read_q <= 1'b1;
       stopped_at_eof_q <= 1'b0;
     end else begin
       // Count the dequeue first; it wins a tie for the last cell
-      count_q <= count_after_take - 13'(claim);
+      count_q <= claim ? count_less_both : count_less_take;
 
       if (victim_take) begin
         if (count_q == 13'd0) begin
           kept_taken_q <= 1'b1;
+          partly_q <= 1'b0;
         end else begin
           partly_q <= !head_eof_q;
           if (head_eof_q && frames_before_q != 13'd0) begin
@@ -234,17 +277,16 @@ module qm_pushout (
         head_clp_q <= victim_next[13];
       end
 
-      if (step) begin
-        current_q <= previous;
-        first_q <= 1'b0;
+      if (walk_valid) begin
+        first_read_q <= 1'b0;
       end
       if (keep_step) begin
-        kept_clp_q <= entry_clp;
+        kept_clp_q <= examined_clp_q;
         kept_clp_valid_q <= 1'b1;
       end
       if (stop_eof) begin
         stopped_at_eof_q <= 1'b1;
-        stop_slot_q <= current_q;
+        stop_slot_q <= examined_q;
       end
     end
   end
@@ -263,8 +305,8 @@ module qm_pushout (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && claim && count_after_take == 13'd1 && !head_stale_q && !victim_take) begin
-      walk_meets_head: assert (current_q == head_q)
+    if (rst_n && claim && last_cell && !head_stale_q && !victim_take) begin
+      walk_meets_head: assert (examined_q == head_q)
         else $error("push-out walk passed the live head of circuit %0d", victim_circuit);
     end
   end
@@ -315,7 +357,7 @@ module qm_pushout (
 
   always_ff @(posedge clk) begin
     if (claim) begin
-      push_pending_slot_q <= current_q;
+      push_pending_slot_q <= examined_q;
     end
     depth_circuit <= victim_circuit;
   end

@@ -100,38 +100,46 @@ module qm_state_mem (
   assign phase_next_zero = sweep_last || (running && phase == 4'd12);
 
   // Select the read of this phase
+  // The selects are decoded a cycle ahead into one-hot registers, because
+  // the read circuit also feeds the depth read, which fans out to every
+  // counter group.
+  logic [3:0] phase_next;
+  logic       select_dequeue_q;
+  logic       select_admit_q;
+  logic       select_link_q;
+  logic       select_mgmt_q;
+  logic       select_pushout_q;
   logic       read_valid;
 
+  assign phase_next = (sweep_last || phase == 4'd12) ? 4'd0 : phase + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_dequeue_q <= 1'b0;
+      select_admit_q <= 1'b0;
+      select_link_q <= 1'b0;
+      select_mgmt_q <= 1'b0;
+      select_pushout_q <= 1'b0;
+    end else begin
+      select_dequeue_q <= (running || sweep_last) && phase_next == 4'd0;
+      select_admit_q <= running && phase_next == 4'd1;
+      select_link_q <= running && phase_next == 4'd5;
+      select_mgmt_q <= running && phase_next == 4'd8;
+      select_pushout_q <= running && phase_next == 4'd11;
+    end
+  end
+
   always_comb begin
-    read_valid = 1'b0;
-    read_circuit = '0;
-    case (phase)
-      4'd0: begin
-        read_valid = dequeue_read_valid;
-        read_circuit = dequeue_read_circuit;
-      end
-      4'd1: begin
-        read_valid = admit_read_valid;
-        read_circuit = admit_read_circuit;
-      end
-      4'd5: begin
-        read_valid = link_read_valid;
-        read_circuit = link_read_circuit;
-      end
-      4'd8: begin
-        read_valid = mgmt_read_valid;
-        read_circuit = mgmt_read_circuit;
-      end
-      4'd11: begin
-        read_valid = pushout_read_valid;
-        read_circuit = pushout_read_circuit;
-      end
-      default: begin
-        read_valid = 1'b0;
-        read_circuit = '0;
-      end
-    endcase
-    read_valid = read_valid && running;
+    read_valid = (select_dequeue_q && dequeue_read_valid)
+                 || (select_admit_q && admit_read_valid)
+                 || (select_link_q && link_read_valid)
+                 || (select_mgmt_q && mgmt_read_valid)
+                 || (select_pushout_q && pushout_read_valid);
+    read_circuit = ({9{select_dequeue_q}} & dequeue_read_circuit)
+                   | ({9{select_admit_q}} & admit_read_circuit)
+                   | ({9{select_link_q}} & link_read_circuit)
+                   | ({9{select_mgmt_q}} & mgmt_read_circuit)
+                   | ({9{select_pushout_q}} & pushout_read_circuit);
   end
 
   // Merge the write requests

@@ -17,9 +17,9 @@ compile() {
   echo "build: $name (CIRCUITS $circuits)"
   if ! verilator --binary --timing -j "$jobs" --Mdir "$build/$name" \
       --top-module tb_core -GCIRCUITS="$circuits" -Wno-fatal -Wno-lint -Wno-style \
-      "$root/tests/unit/cell_models.sv" \
+      "$root/tests/unit/sdlclkp_model.sv" \
       "$root/tb/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-      "$root"/rtl/*.sv \
+      "${RTL_DIR:-$root/rtl}"/*.sv \
       "$root/tests/unit/tb_core.sv" \
       > "$build/$name.build.log" 2>&1; then
     tail -n 30 "$build/$name.build.log"
@@ -43,15 +43,20 @@ run() {
   fi
 }
 
-if compile c512 512; then
-  for scenario in ${SCENARIOS:-smoke thresholds rates keep_eof walk_offsets pushout_wait reset}; do
-    run c512 "$scenario"
-  done
-fi
-
-if [ "${SCENARIOS:-range}" != none ] && [[ " ${SCENARIOS:-range} " == *" range "* ]] && compile c200 200; then
-  run c200 range
-fi
+# Circuits above CIRCUITS need a smaller build
+scenarios=${SCENARIOS:-smoke thresholds rates keep_eof walk_offsets pushout_wait reset random range}
+built=""
+for scenario in $scenarios; do
+  case "$scenario" in
+    range) name=c200; circuits=200 ;;
+    *) name=c352; circuits=352 ;;
+  esac
+  if [[ " $built " != *" $name "* ]]; then
+    compile "$name" "$circuits" || continue
+    built="$built $name"
+  fi
+  run "$name" "$scenario"
+done
 
 if [ "$result" -eq 0 ]; then
   echo "PASS: core directed checks"

@@ -164,7 +164,9 @@ module tb_core;
         word_index = 0;
         memory[assembling_slot] = assembling;
         cells_east++;
-        if (assembling[0] == 32'h0000_0002) begin
+        if (random_mode) begin
+          slot_circuit[assembling_slot] = 9'(assembling[0][27:20]);
+        end else if (assembling[0] == 32'h0000_0002) begin
           responses.push_back(assembling);
           slot_circuit[assembling_slot] = 9'd0;
         end else if (east_expected.size() == 0) begin
@@ -351,9 +353,10 @@ module tb_core;
       $display("%0d deq c%0d victim %0d empty %0d head %0d", cycle, dut.u_dequeue.circuit_q,
                dut.u_dequeue.is_victim, dut.u_dequeue.empty, dut.u_dequeue.head);
     end
-    if (trace && dut.u_pushout.step) begin
-      $display("%0d walk cur %0d prev %0d eof %0d count %0d claim %0d keep %0d stop %0d/%0d",
-               cycle, dut.u_pushout.current_q, dut.u_pushout.previous, dut.u_pushout.entry_eof,
+    if (trace && dut.u_pushout.examine) begin
+      $display("%0d walk slot %0d next %0d eof %0d count %0d claim %0d keep %0d stop %0d/%0d",
+               cycle, dut.u_pushout.examined_q, dut.u_pushout.current_q,
+               dut.u_pushout.examined_eof_q,
                dut.u_pushout.count_q, dut.u_pushout.claim, dut.u_pushout.keep_step,
                dut.u_pushout.stop_empty, dut.u_pushout.stop_eof);
     end
@@ -479,7 +482,7 @@ module tb_core;
           @(posedge clk_core);
         end
         repeat (offset) @(posedge clk_core);
-        repeat (3) begin
+        repeat (6) begin
           take_victim_cell(empty, taken);
         end
       end
@@ -505,6 +508,14 @@ module tb_core;
       end
     end
     drain_circuit(9'd9, 0);
+    begin
+      cell_t response;
+      mgmt_read(9'd5, response);
+      if (response[4][31] != 1'b1 || response[4][26] != 1'b0) begin
+        fail($sformatf("offset %0d: circuit 5 flags %b after the drain", offset,
+                       response[4][31:25]));
+      end
+    end
     hold_free_slots();
   endtask
 
@@ -553,9 +564,10 @@ module tb_core;
 
   task automatic run_walk_offsets();
     fill_and_hold();
-    for (int offset = 0; offset < 16; offset++) begin
-      $display("walk_offsets: dequeues from cycle %0d of the walk", offset);
-      keep_complete(offset, 12);
+    for (int step = 0; step < 26; step++) begin
+      $display("walk_offsets: %0d cells, dequeues from cycle %0d of the walk", 8 + step,
+               step % 13);
+      keep_complete(step % 13, 8 + step);
     end
   endtask
 
@@ -829,6 +841,191 @@ module tb_core;
     release_all();
   endtask
 
+  // Random traffic near a full slot pool. Cells carry their frame and index,
+  // and every dequeued cell is checked against the frame rules: frames come
+  // in order, start with their first cell, and a frame's cells only skip
+  // ahead to its EOF cell.
+  localparam int RANDOM_CIRCUITS = 6;
+
+  int          slot_owner [4096];
+  int          random_frame [RANDOM_CIRCUITS + 1];
+  int          random_index [RANDOM_CIRCUITS + 1];
+  int          last_frame [RANDOM_CIRCUITS + 1];
+  int          last_index [RANDOM_CIRCUITS + 1];
+  logic        last_eof [RANDOM_CIRCUITS + 1];
+  logic        random_mode = 1'b0;
+  int          random_dequeued = 0;
+
+  // Slot ownership: 0 free, 1 queued or on its way, 2 held by the scheduler
+  always @(posedge clk_core) begin
+    if (random_mode && cm_valid && cm_ready && cm_first) begin
+      if (slot_owner[cm_slot] != 0) begin
+        fail($sformatf("slot %0d sent east while still in use (%0d)", cm_slot,
+                       slot_owner[cm_slot]));
+      end
+      slot_owner[cm_slot] = 1;
+    end
+    if (random_mode && dut.u_pushout.claim) begin
+      if (slot_owner[dut.u_pushout.examined_q] != 1) begin
+        fail($sformatf("push-out returned slot %0d that was not queued",
+                       dut.u_pushout.examined_q));
+      end
+      slot_owner[dut.u_pushout.examined_q] = 0;
+    end
+  end
+
+  task automatic send_random_cell(input int circuit, input logic eof);
+    cell_t words;
+    sequence_number++;
+    words[0] = {4'd0, 8'(circuit), 8'(random_frame[circuit]), 8'(random_index[circuit]), 2'b00,
+                eof, 1'(sequence_number)};
+    for (int w = 1; w < 13; w++) begin
+      words[w] = {8'(w), 24'(sequence_number)};
+    end
+    random_index[circuit]++;
+    if (eof) begin
+      random_frame[circuit]++;
+      random_index[circuit] = 0;
+    end
+    send_cell(9'(circuit), words);
+  endtask
+
+  task automatic random_dequeue(input int circuit);
+    logic        empty;
+    logic [11:0] slot;
+    logic        eof;
+    dequeue(9'(circuit), empty, slot, eof);
+    if (!empty) begin
+      cell_t words;
+      int    frame;
+      int    index;
+      words = memory[slot];
+      frame = int'(words[0][19:12]);
+      index = int'(words[0][11:4]);
+      if (slot_owner[slot] != 1) begin
+        fail($sformatf("dequeued slot %0d that was not queued (%0d)", slot, slot_owner[slot]));
+      end
+      slot_owner[slot] = 2;
+      if (int'(words[0][27:20]) != circuit || eof != words[0][1]) begin
+        fail($sformatf("circuit %0d: slot %0d holds a cell of circuit %0d", circuit, slot,
+                       words[0][27:20]));
+      end else if (last_eof[circuit]) begin
+        if (index != 0 || frame <= last_frame[circuit] && last_frame[circuit] >= 0) begin
+          fail($sformatf("circuit %0d: frame %0d cell %0d after the end of frame %0d", circuit,
+                         frame, index, last_frame[circuit]));
+        end
+      end else if (frame != last_frame[circuit] || index <= last_index[circuit]
+                   || (index != last_index[circuit] + 1 && !eof)) begin
+        fail($sformatf("circuit %0d: frame %0d cell %0d after frame %0d cell %0d", circuit, frame,
+                       index, last_frame[circuit], last_index[circuit]));
+      end
+      last_frame[circuit] = frame;
+      last_index[circuit] = index;
+      last_eof[circuit] = eof;
+      held.push_back(slot);
+      random_dequeued++;
+    end
+  endtask
+
+  task automatic run_random();
+    cell_t response;
+    int    cells;
+    int    seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    cells = 3000;
+    for (int c = 0; c <= RANDOM_CIRCUITS; c++) begin
+      random_frame[c] = 0;
+      random_index[c] = 0;
+      last_frame[c] = -1;
+      last_index[c] = -1;
+      last_eof[c] = 1'b1;
+    end
+    send_mgmt(4'd1, 4'd0, 9'd3, 13'd40);
+    fill_and_hold();
+    random_mode = 1'b1;
+    for (int s = 0; s < 4096; s++) begin
+      slot_owner[s] = 2;
+    end
+    $display("random: %0d cells on %0d circuits, seed %0d", cells, RANDOM_CIRCUITS, seed);
+    sender_done = 1'b0;
+    fork
+      begin
+        int sent;
+        sent = 0;
+        while (sent < cells) begin
+          int circuit;
+          int length;
+          circuit = 1 + $urandom % RANDOM_CIRCUITS;
+          length = 1 + $urandom % 30;
+          for (int i = 0; i < length && sent < cells; i++) begin
+            send_random_cell(circuit, i == length - 1);
+            sent++;
+          end
+          if (sent % 500 < length) begin
+            $display("random: %0d cells sent, %0d dequeued, %0d slots pushed out", sent,
+                     random_dequeued, claims);
+          end
+        end
+        sender_done = 1'b1;
+      end
+      begin
+        while (!sender_done) begin
+          if ($urandom % 3 == 0) begin
+            random_dequeue(1 + $urandom % RANDOM_CIRCUITS);
+          end else if (held.size() > 3950) begin
+            logic [11:0] slot;
+            slot = held.pop_front();
+            slot_owner[slot] = 0;
+            release_slot(slot);
+          end else begin
+            repeat (13) @(posedge clk_core);
+          end
+        end
+      end
+      begin
+        while (!sender_done) begin
+          @(posedge clk_core);
+          cm_ready <= ($urandom % 8) != 0;
+        end
+        cm_ready <= 1'b1;
+      end
+    join
+    repeat (400) @(posedge clk_core);
+    wait_pushout_idle();
+
+    $display("random: drain");
+    for (int c = 1; c <= RANDOM_CIRCUITS; c++) begin
+      int dequeued_before;
+      do begin
+        dequeued_before = random_dequeued;
+        random_dequeue(c);
+      end while (random_dequeued != dequeued_before);
+    end
+    while (held.size() != 0) begin
+      logic [11:0] slot;
+      slot = held.pop_front();
+      slot_owner[slot] = 0;
+      release_slot(slot);
+    end
+    random_mode = 1'b0;
+    mgmt_read(9'd1, response);
+    $display("random: %0d dequeued, %0d pushed out, dropped %0d, free %0d", random_dequeued,
+             claims, response[5], response[7]);
+    if (response[7] != 32'd4096) begin
+      fail($sformatf("free slots %0d after the drain, expected 4096", response[7]));
+    end
+    for (int c = 1; c <= RANDOM_CIRCUITS; c++) begin
+      if (dut.u_depth.depth[c * 13 +: 13] != 13'd0) begin
+        fail($sformatf("circuit %0d depth %0d after the drain", c,
+                       dut.u_depth.depth[c * 13 +: 13]));
+      end
+    end
+    release_all();
+  endtask
+
   task automatic run_smoke();
     cell_t response;
     logic  empty;
@@ -1009,6 +1206,7 @@ module tb_core;
       "rates": run_rates();
       "pushout_wait": run_pushout_wait();
       "reset": run_reset();
+      "random": run_random();
       default: fail({"unknown scenario ", scenario});
     endcase
 
