@@ -299,7 +299,8 @@ each word with the cell's slot on ``cm_slot``. Words of one cell follow each
 other whenever ``cm_ready`` is high, and cells leave in the order in which they
 were admitted. When the holding FIFO is empty, a slot is free and
 ``cm_ready`` is high, word 0 is at the east port at most 8 core cycles after
-the phase 0 at which it left the crossing. Draining a full holding FIFO with
+the phase 0 at which it left the crossing, which is the first phase 0 at or
+after the cycle in which the cell became available to the core. Draining a full holding FIFO with
 ``cm_ready`` high, one cell leaves every 13 cycles.
 
 A slot is linked into its circuit's queue only after the cell's word 12 has
@@ -537,4 +538,6 @@ Where requests meet
      - admitted cells of the victim are linked before push-out starts; during
        push-out its new frames are discarded
    * - line reset and a cell being committed to the crossing
-     - the cell is committed whole or dropped whole
+     - a cell whose word 12 was accepted less than 4 ``clk_line`` cycles
+       before ``rst_line_n`` falls is committed whole or dropped whole; an
+       older cell is kept

@@ -19,8 +19,8 @@ module dharana_qm_tb;
   // Ports
   logic        clk_core;
   logic        clk_line;
-  logic        rst_core_n = 1'b0;
-  logic        rst_line_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_line_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [15:0] scan_in = '0;
@@ -236,15 +236,17 @@ module dharana_qm_tb;
 
   task automatic start_run();
     say($sformatf("seed %0d, clk_core %0.3f ns, clk_line %0.3f ns, CIRCUITS %0d", seed, period_ns, line_ns, CIRCUITS));
-    rst_core_n = 1'b0;
-    rst_line_n = 1'b0;
-    board.core_reset();
-    board.line_reset_active = 1;
-    wait_line(12);
-    #1.3;
-    release_line_reset();
-    release_core_reset();
-    board.line_reset_active = 0;
+    // Pulse both resets twice, so that every synchronized reset falls at
+    // least once even when the flops start at random values.
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      assert_core_reset();
+      assert_line_reset();
+      wait_line(12);
+      #1.3;
+      release_line_reset();
+      release_core_reset();
+      if (pulse == 0) wait_core(8);
+    end
     wait_ready();
     say("out of reset");
   endtask
@@ -434,6 +436,8 @@ module dharana_qm_tb;
     say($sformatf("%0d cells committed, %0d dropped at the west port, %0d discarded, %0d pushed out, %0d dequeued, %0d checks",
                   board.commit_count, u_west.cells_dropped, board.discards, board.pushes, u_scheduler.responses - u_scheduler.empties,
                   board.checks));
+    say($sformatf("accepted in the first cycle of ready: %0d cell words, %0d dequeue requests, %0d releases",
+                  u_west.first_transfer_after_rise, u_scheduler.first_cycle_requests, u_scheduler.first_cycle_releases));
     if (board.errors > 0) begin
       $display("BENCH FAIL %0d errors, first: %s", board.errors, board.first_error);
     end else begin
@@ -449,9 +453,10 @@ module dharana_qm_tb;
 
   `include "qm_bench_tests.svh"
 
-  // Test selection
+  // Test selection. The resets fall before the first clock edge, so that
+  // every asynchronous reset acts before any output is judged.
   initial begin
-    #2;
+    #0.5;
     case (test)
       "workload":   test_workload();
       "latency":    test_latency();

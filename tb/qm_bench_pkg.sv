@@ -44,6 +44,12 @@ package qm_bench_pkg;
 
   typedef class qm_response;
 
+  // Pick one of two strings; a plain ?: pads the shorter literal with spaces
+  function automatic string choose(bit condition, string yes, string no);
+    if (condition) return yes;
+    return no;
+  endfunction
+
   // Seeded generator, independent of the simulator's own
   class qm_random;
     longint unsigned state;
@@ -91,7 +97,6 @@ package qm_bench_pkg;
     int outcome = EXPECT_ANY;
     int fate = FATE_PENDING;
     bit uncertain;
-    int order = -1;
     longint commit_ps = -1;
     longint avail_edge = -1;
     int slot = -1;
@@ -115,7 +120,7 @@ package qm_bench_pkg;
 
     function string name();
       if (management) return $sformatf("management cell %0d (command %08h)", id, command);
-      return $sformatf("cell %0d (circuit %0d, frame %0d%s)", id, circuit, frame, eof ? ", EOF" : "");
+      return $sformatf("cell %0d (circuit %0d, frame %0d%s)", id, circuit, frame, choose(eof, ", EOF", ""));
     endfunction
   endclass
 
@@ -155,7 +160,6 @@ package qm_bench_pkg;
     bit done;
     bit empty;
     int slot = -1;
-    bit keep;
     qm_cell entry;
   endclass
 

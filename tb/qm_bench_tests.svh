@@ -23,10 +23,11 @@
       wait_core(6);
       probes++;
     end
-    say($sformatf("%0d probes, %0d counted, largest latency %0d cycles", probes, board.latency_count, board.latency_max));
+    say($sformatf("%0d probes, %0d counted, %0d of them left at the later of two possible phases 0, largest latency %0d cycles",
+                  probes, board.latency_count, board.latency_late_exits, board.latency_max));
     for (int p = 0; p < CELL_TIME; p++) begin
-      board.check(board.latency_phase_seen[p] >= per_phase || probes < minimum,
-                  $sformatf("no latency probe arrived at phase %0d", p));
+      board.check(board.latency_phase_seen[p] >= per_phase,
+                  $sformatf("only %0d latency probes arrived at phase %0d", board.latency_phase_seen[p], p));
     end
   endtask
 
@@ -57,7 +58,6 @@
     u_scheduler.auto_low = 1;
     u_scheduler.auto_high = 12;
     u_scheduler.auto_percent = 30;
-    u_scheduler.auto_low = 1;
     say("probes at every arrival phase");
     run_probes(52, 3, 1, 12);
     $display("FIGURE enqueue_latency_cycles %0d", board.latency_max);
@@ -237,8 +237,11 @@
     return rate;
   endfunction
 
-  // Reads taken during a walk see the victim under push-out
-  task automatic check_walk_reads(qm_cell reads[$], longint base, int length, int start_depth);
+  // Reads taken during a walk see the victim under push-out. The depth word
+  // may lag or lead the push-out counter by the slots of one cell time.
+  task automatic check_walk_reads(qm_cell reads[$], longint base, int length, int start_depth, int dequeued);
+    int slack;
+    slack = CELL_TIME / 2 + 1;
     foreach (reads[i]) begin
       qm_response response;
       longint pushed;
@@ -247,7 +250,7 @@
       pushed = longint'(response.pushed()) - base;
       if (pushed > 0 && pushed < length) begin
         board.check(response.under_pushout(), $sformatf("read %0d during the walk: victim not under push-out", i));
-        board.check(response.depth() <= start_depth - pushed + 2 && response.depth() + 2 >= start_depth - pushed - 14,
+        board.check(response.depth() <= start_depth - pushed + slack && response.depth() + slack + dequeued >= start_depth - pushed,
                     $sformatf("read %0d during the walk: depth %0d with %0d slots returned of %0d", i, response.depth(), pushed,
                               start_depth));
       end
@@ -333,10 +336,10 @@
     end
     foreach (reads[i]) wait_response(reads[i]);
     rate = walk_rate(reads, base, 150, exact, span);
-    check_walk_reads(reads, base, 150, 150);
+    check_walk_reads(reads, base, 150, 150, 0);
     if (rate > 0.0) begin
       $display("FIGURE pushout_cycles_per_slot %0.2f", rate);
-      say($sformatf("walk of 150 slots: %0.3f cycles per slot over %0d cycles%s", rate, span, exact ? "" : " (odd span)"));
+      say($sformatf("walk of 150 slots: %0.3f cycles per slot over %0d cycles%s", rate, span, choose(exact, "", " (odd span)")));
       board.check(rate <= 2.0 || !exact, $sformatf("push-out walk takes %0.3f cycles per slot, limit 2", rate));
     end else begin
       board.error("no two reads fell inside the walk");
@@ -455,7 +458,7 @@
     settle();
 
     say("push-out disabled: a waiting cell waits for a release");
-    wait_free(board.free_estimate() + (board.queue[0].size() > 0 ? 1 : 0), 400);
+    wait_management_released();
     void'(write_control(0));
     fill_exact(0);
     pushed_before = board.pushes;
@@ -577,11 +580,11 @@
 
       // Rate
       rate = walk_rate(reads, base, board.pushes - base, exact, span);
-      check_walk_reads(reads, base, board.pushes - base, length - (partly ? 2 : 0));
+      check_walk_reads(reads, base, board.pushes - base, length - (partly ? 2 : 0), dequeued);
       say($sformatf("walk %0d: %0d cells%s, dequeue offset %0d, trigger arrival phase %0d, %0d pushed out, %0d dequeued%s",
-                    iteration, length, partly ? " (partly dequeued)" : "", iteration,
+                    iteration, length, choose(partly, " (partly dequeued)", ""), iteration,
                     board.phase_of(trigger.avail_edge + 1), board.pushes - base, dequeued,
-                    rate > 0.0 ? $sformatf(", %0.3f cycles per slot over %0d cycles%s", rate, span, exact ? "" : " (odd span)") : ""));
+                    choose(rate > 0.0, $sformatf(", %0.3f cycles per slot over %0d cycles%s", rate, span, choose(exact, "", " (odd span)")), "")));
       if (rate > 0.0 && exact) begin
         measured++;
         if (rate > worst) worst = rate;
@@ -590,8 +593,78 @@
     end
     say($sformatf("%0d walks measured over an even number of cell times, slowest %0.3f cycles per slot", measured, worst));
     board.check(measured >= 6, "too few walks measured");
+
+    say("a short frame queued ahead of the frame being removed");
+    for (int round = 0; round < 3; round++) begin
+      qm_cell ahead[$];
+      qm_cell frame[$];
+      qm_request requests[$];
+      qm_cell trigger;
+      longint exit_cycle;
+      settle();
+      if (board.free_estimate() < 52) release_to(52);
+      fill_exact(52);
+      send_frame(VICTIM, 2, EXPECT_ADMIT, ahead);
+      send_frame(VICTIM, 50, EXPECT_ADMIT, frame);
+      wait_decided(frame[$]);
+      wait_core(LINK_WINDOW + 4);
+      trigger = make_cell(TRIGGER, 1, EXPECT_ADMIT);
+      u_west.send(trigger);
+      while (trigger.commit_ps < 0) @(posedge clk_core);
+      exit_cycle = board.next_phase0(trigger.avail_edge + 2);
+      for (int k = 0; k < 5; k++) requests.push_back(u_scheduler.dequeue(VICTIM, k == 0 ? exit_cycle + 4 * round : -1));
+      wait_decided(trigger);
+      foreach (requests[i]) u_scheduler.wait_request(requests[i]);
+      foreach (requests[i]) begin
+        if (requests[i].entry == frame[0]) begin
+          board.check(requests[i].accept_cycle < trigger.east_first,
+                      $sformatf("a dequeue at cycle %0d started the frame being removed", requests[i].accept_cycle));
+        end
+      end
+      drain_circuit(VICTIM);
+      foreach (ahead[i]) board.check(ahead[i].dequeued, $sformatf("%s ahead of the removed frame was lost", ahead[i].name()));
+      say($sformatf("round %0d: %0d of the 50 cells pushed out", round, count_pushed(frame)));
+    end
+
+    say("a victim holding only the kept EOF of a partly dequeued frame");
+    begin
+      qm_cell frame[$];
+      qm_request request;
+      qm_cell trigger;
+      int slot;
+      longint pushed_before;
+      settle();
+      if (board.free_estimate() < 3) release_to(3);
+      fill_exact(3);
+      send_frame(VICTIM, 3, EXPECT_ADMIT, frame);
+      wait_decided(frame[$]);
+      wait_core(LINK_WINDOW + 4);
+      request = u_scheduler.dequeue(VICTIM);
+      request = u_scheduler.dequeue(VICTIM);
+      u_scheduler.wait_request(request);
+      wait_core(4 * CELL_TIME);
+      pushed_before = board.pushes;
+      trigger = make_cell(TRIGGER, 1, EXPECT_ADMIT);
+      u_west.send(trigger);
+      wait_core(400);
+      board.check(trigger.fate == FATE_PENDING, "a cell was admitted although push-out could remove nothing");
+      slot = u_scheduler.kept_slot[0];
+      u_scheduler.release_now(1);
+      wait_decided(trigger);
+      board.check(trigger.slot == slot, $sformatf("the waiting cell took slot %0d, the only free one was %0d", trigger.slot, slot));
+      board.check(board.pushes == pushed_before, "push-out returned a slot of a victim with only its kept EOF");
+      drain_circuit(VICTIM);
+      board.check(frame[2].dequeued, "the kept EOF was not dequeued");
+    end
     finish_run();
   endtask
+
+  function automatic int count_pushed(qm_cell cells[$]);
+    int count;
+    count = 0;
+    foreach (cells[i]) count += cells[i].pushed;
+    return count;
+  endfunction
 
   // R4: dequeues while the circuit's first cell streams east, cm_ready toggling
   task automatic test_link();
@@ -988,7 +1061,7 @@
         board.check(request.response.dropped() == 0 && request.response.pushed() == 0, "counters not cleared by the core reset");
       end
     end
-    say($sformatf("core reset of %0.1f ns%s; the scheduler voided %0d slots", length, with_line ? " with the line reset" : "",
+    say($sformatf("core reset of %0.1f ns%s; the scheduler voided %0d slots", length, choose(with_line, " with the line reset", ""),
                   voided));
     traffic_on = 1;
   endtask
@@ -1080,7 +1153,7 @@
     end
 
     say("core reset in each cycle of a crossing transfer");
-    for (int delay = 0; delay < 6; delay++) begin
+    for (int delay = 0; delay < 18; delay++) begin
       wait_core(random.range(100, 200));
       wait_west_word(WORDS - 1);
       wait_core(delay);

@@ -24,11 +24,10 @@ module qm_scheduler (
   qm_request requests[$];
   qm_request outstanding[$];
   qm_request offered;
-  qm_random  random;
+  qm_random  random = new(3);
 
   // Policy
   bit        hold = 0;
-  bit        release_paused = 0;
   int        release_delay_min = 20;
   int        release_delay_max = 200;
   bit        drain_management = 1;
@@ -47,14 +46,17 @@ module qm_scheduler (
   // Statistics
   longint    responses = 0;
   longint    empties = 0;
-  longint    releases = 0;
+  longint    first_cycle_requests = 0;
+  longint    first_cycle_releases = 0;
+  logic      deq_ready_before = 0;
+  logic      rel_ready_before = 0;
   longint    last_accept_cell = -1;
   longint    last_release_cell = -1;
   longint    response_cycles[$];
   bit        record_responses = 0;
   longint    management_next = 0;
-  bit        ready_was_high = 0;
   bit        record_requests = 0;
+  longint    edges = 0;
   qm_request request_log[$];
 
   initial begin
@@ -62,7 +64,6 @@ module qm_scheduler (
     sch_deq_circuit = '0;
     sch_rel_valid = 1'b0;
     sch_rel_slot = '0;
-    random = new(3);
   end
 
   function automatic void seed(longint unsigned value);
@@ -115,7 +116,6 @@ module qm_scheduler (
     release_now(kept_slot.size());
     foreach (held_due[i]) held_due[i] = 0;
     hold = 0;
-    release_paused = 0;
   endfunction
 
   // Circuit chosen by the scheduler itself
@@ -137,7 +137,8 @@ module qm_scheduler (
 
     // Phase 0 is the first cycle with sch_rel_ready high
     if (!initializing && board.phase0 < 0 && sch_rel_ready) board.set_phase0(cycle);
-    if (initializing || board.phase0 < 0) begin
+    edges++;
+    if ((initializing || board.phase0 < 0) && edges > 3) begin
       if (sch_rel_ready && initializing) board.error("sch_rel_ready high in reset");
       if (sch_deq_ready && !(board.phase0 >= 0 || sch_rel_ready)) board.error("sch_deq_ready high in reset or initialization");
       if (sch_rsp_valid) board.error("sch_rsp_valid high in reset or initialization");
@@ -168,6 +169,7 @@ module qm_scheduler (
         last_accept_cell = board.cell_time_of(cycle);
         offered.accept_cycle = cycle;
         board.dequeue_accepted(offered.circuit);
+        if (!deq_ready_before) first_cycle_requests++;
         outstanding.push_back(offered);
         offered = null;
       end
@@ -207,11 +209,14 @@ module qm_scheduler (
       if (sch_rel_valid && sch_rel_ready) begin
         if (board.cell_time_of(cycle) == last_release_cell) board.error("two releases accepted in one cell time");
         last_release_cell = board.cell_time_of(cycle);
-        board.release_slot(int'(sch_rel_slot), cycle);
-        releases++;
+        board.release_slot(int'(sch_rel_slot));
+        if (!rel_ready_before) first_cycle_releases++;
         releasing = -1;
       end
     end
+
+    deq_ready_before = sch_deq_ready;
+    rel_ready_before = sch_rel_ready;
 
     // Queue response cells and scheduler-chosen circuits
     if (!initializing && board.phase0 >= 0) begin
@@ -234,7 +239,7 @@ module qm_scheduler (
     sch_deq_circuit <= offered != null ? offered.circuit[8:0] : random.word() & 9'h1ff;
 
     // Offer the next release
-    if (!initializing && releasing < 0 && !release_paused) begin
+    if (!initializing && releasing < 0) begin
       for (int i = 0; i < held_due.size(); i++) begin
         if (held_due[i] <= cycle) begin
           releasing = held_slot[i];

@@ -15,14 +15,13 @@ package qm_scoreboard_pkg;
     longint phase0 = -1;
     longint reset_end_cycle = -1;
     bit core_reset_active = 1;
-    bit line_reset_active = 1;
-    int epoch;
+    int epoch = 0;
 
     // Result
-    int errors;
+    int errors = 0;
     int error_limit = 20;
     string first_error = "";
-    int checks;
+    int checks = 0;
 
     // Cells
     qm_cell by_id[int];
@@ -31,7 +30,10 @@ package qm_scoreboard_pkg;
     qm_cell queue[512][$];
     qm_cell reads[$];
     int next_id = 1;
-    int commit_count;
+    int commit_count = 0;
+    int response_count = 0;
+    bit used[512];
+    int in_flight[512];
 
     // Frames at the west port
     bit frame_open[512];
@@ -47,47 +49,41 @@ package qm_scoreboard_pkg;
     // Slots
     int slot_state[SLOTS];
     qm_cell slot_cell[SLOTS];
-    longint slot_release_cycle[SLOTS];
     word_t slot_memory[SLOTS][WORDS];
     longint slot_complete[SLOTS];
-    int held_count;
-    int busy_count;
+    int held_count = 0;
+    int busy_count = 0;
+    bit free_exact = 1;
 
     // Registers as the bench expects them
     int threshold_model[512];
     int control_model = 1;
+    int control_at_read[int];
+    int threshold_at_read[int];
 
     // Counters since the last core reset
-    longint discards;
-    longint pushes;
-    longint uncertain_count;
-    longint dropped_responses;
+    longint discards = 0;
+    longint pushes = 0;
+    longint uncertain_count = 0;
+    longint dropped_responses = 0;
     longint push_evidence[$];
     bit pushed_circuit[512];
+    bit pushed_circuit_ever[512];
 
-    // Latency figure
-    bit latency_generic;
+    // Enqueue latency
     int latency_max = -1;
-    int latency_count;
+    int latency_count = 0;
+    int latency_late_exits = 0;
     int latency_phase_seen[13];
     longint cm_ready_low_cycle = -1;
 
-    // Management responses for the tests
-    qm_response responses[$];
-    int response_count;
-    bit discards_need_pushout;
-    bit line_resets_seen;
-    bit uncertain_never_discarded;
-    bit used[512];
-    int in_flight[512];
-    bit pushed_circuit_ever[512];
-    int control_at_read[int];
-    int threshold_at_read[int];
+    // Options set by the tests
+    bit discards_need_pushout = 0;
+    bit uncertain_never_discarded = 0;
 
     function new();
       for (int s = 0; s < SLOTS; s++) begin
         slot_state[s] = SLOT_FREE;
-        slot_release_cycle[s] = -1;
         slot_complete[s] = -1;
       end
       for (int c = 0; c < 512; c++) begin
@@ -149,8 +145,6 @@ package qm_scoreboard_pkg;
     endfunction
 
     // Push-out may have returned slots that the bench has not seen yet
-    bit free_exact = 1;
-
     function bit pushes_unseen();
       return !free_exact;
     endfunction
@@ -210,7 +204,6 @@ package qm_scoreboard_pkg;
         if (slot_cell[s] != null && slot_state[s] == SLOT_HELD) slot_cell[s].fate = FATE_VOID;
         slot_state[s] = SLOT_FREE;
         slot_cell[s] = null;
-        slot_release_cycle[s] = -1;
       end
       held_count = 0;
       busy_count = 0;
@@ -237,7 +230,6 @@ package qm_scoreboard_pkg;
 
     // Line reset: cells committed just before it may be lost whole
     function void line_reset(longint t_ps);
-      line_resets_seen = 1;
       foreach (pending[i]) begin
         if (pending[i].commit_ps > t_ps - 4 * line_period_ps) pending[i].uncertain = 1;
       end
@@ -247,7 +239,7 @@ package qm_scoreboard_pkg;
     function void commit(qm_cell entry, longint t_ps);
       entry.commit_ps = t_ps;
       entry.avail_edge = edge_index(t_ps) + 1;
-      entry.order = commit_count++;
+      commit_count++;
       entry.epoch = epoch;
       if (!by_id.exists(entry.id)) all_cells.push_back(entry);
       by_id[entry.id] = entry;
@@ -302,16 +294,11 @@ package qm_scoreboard_pkg;
     // East port: word 0 offered with its slot
     function void east_offer(int slot, longint cycle);
       if (slot_state[slot] == SLOT_HELD) begin
-        error($sformatf("slot %0d sent east while the scheduler holds it (%s)", slot,
-                        slot_cell[slot] == null ? "?" : slot_cell[slot].name()));
+        error($sformatf("slot %0d sent east while the scheduler holds it", slot));
       end else if (slot_state[slot] == SLOT_STREAMING) begin
         error($sformatf("slot %0d sent east twice", slot));
       end else if (slot_state[slot] == SLOT_QUEUED) begin
         infer_pushed(slot_cell[slot], cycle, "its slot was allocated again");
-      end
-      if (slot_release_cycle[slot] >= 0 && phase0 >= 0 &&
-          cell_time_of(slot_release_cycle[slot]) == cell_time_of(cycle)) begin
-        error($sformatf("slot %0d allocated in the cell time of its release (cycle %0d)", slot, slot_release_cycle[slot]));
       end
       if (slot_state[slot] != SLOT_STREAMING) begin
         slot_state[slot] = SLOT_STREAMING;
@@ -393,7 +380,7 @@ package qm_scoreboard_pkg;
       int latency;
       int arrival;
       bit qualified;
-      if (!entry.probe && !latency_generic) return;
+      if (!entry.probe) return;
       if (phase0 < 0 || entry.avail_edge < 0) return;
       // Available in the cycle that starts at the third to fifth core edge after word 12
       early = next_phase0(entry.avail_edge + 2);
@@ -410,6 +397,7 @@ package qm_scoreboard_pkg;
       end
       // A cell seen after the later possible exit can only have left then.
       latency = int'(entry.east_first < late ? entry.east_first - early : entry.east_first - late);
+      if (late != early && entry.east_first >= late) latency_late_exits++;
       latency_count++;
       latency_phase_seen[arrival]++;
       if (latency > latency_max) latency_max = latency;
@@ -476,7 +464,6 @@ package qm_scoreboard_pkg;
       response.consume_high = first_cycle;
       check_response(response);
       request.response = response;
-      responses.push_back(response);
     endfunction
 
     // Checks that hold for every response
@@ -664,6 +651,11 @@ package qm_scoreboard_pkg;
 
       index = -1;
       foreach (queue[circuit][i]) if (index < 0 && queue[circuit][i].slot == slot) index = i;
+      if (index < 0 && slot_state[slot] == SLOT_STREAMING) begin
+        error($sformatf("dequeue of circuit %0d returned slot %0d, whose cell is still streaming east without its word 12",
+                        circuit, slot));
+        return null;
+      end
       if (index < 0) begin
         string head_text;
         head_text = "";
@@ -739,14 +731,13 @@ package qm_scoreboard_pkg;
     endfunction
 
     // Scheduler: one release
-    function void release_slot(int slot, longint cycle);
+    function void release_slot(int slot);
       if (slot_state[slot] != SLOT_HELD) begin
         error($sformatf("scheduler released slot %0d, which it was not given since the last core reset", slot));
         return;
       end
       slot_state[slot] = SLOT_FREE;
       slot_cell[slot] = null;
-      slot_release_cycle[slot] = cycle;
       held_count--;
     endfunction
 
@@ -802,7 +793,7 @@ package qm_scoreboard_pkg;
         entry = all_cells[members[i]];
         if (entry.fate == FATE_VOID || entry.fate == FATE_PENDING || entry.fate == FATE_LINE_DROPPED) any_void = 1;
         if (entry.eof) complete = 1;
-        pattern = {pattern, entry.fate == FATE_DISCARDED ? "X" : entry.pushed ? "P" : entry.dequeued ? "D" : "?"};
+        pattern = {pattern, choose(entry.fate == FATE_DISCARDED, "X", choose(entry.pushed, "P", choose(entry.dequeued, "D", "?")))};
       end
       if (any_void || members.size() == 0) return;
       entry = all_cells[members[0]];

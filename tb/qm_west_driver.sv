@@ -18,7 +18,7 @@ module qm_west_driver (
 
   qm_cell    send_queue[$];
   qm_cell    current;
-  qm_random  random;
+  qm_random  random = new(1);
   int        word_index = 0;
   int        idle_percent = 0;
   int        cell_gap = 0;
@@ -38,7 +38,6 @@ module qm_west_driver (
     cin_first = 1'b0;
     cin_circuit = '0;
     cin_data = '0;
-    random = new(1);
   end
 
   function automatic void seed(longint unsigned value);
@@ -58,7 +57,7 @@ module qm_west_driver (
   endtask
 
   // Give up the cell being sent; it was never committed
-  function automatic void drop_current(string reason);
+  function automatic void drop_current();
     if (current != null && word_index > 0) begin
       if (current.circuit >= 0) cells_dropped++;
       current.fate = FATE_LINE_DROPPED;
@@ -75,10 +74,17 @@ module qm_west_driver (
     resetting = !rst_line_n || !rst_core_n;
     transfer = cin_valid && cin_ready;
 
-    // Check the ready rules
-    if (resetting && cin_ready) board.error("cin_ready high while a reset is asserted");
-    if (board.core_reset_active && cin_ready) board.error("cin_ready high while the core is in reset");
-    if (!resetting && in_cell && !cin_ready) board.error("cin_ready fell inside a cell");
+    // Check the ready rules once the first reset has reached every flop
+    if (line_cycle > 3) begin
+      if (resetting && cin_ready) board.error("cin_ready high while a reset is asserted");
+      if (board.core_reset_active && cin_ready) board.error("cin_ready high while the core is in reset");
+
+      // The state sweep after a core reset takes about 520 cycles; 400 is a safe floor.
+      if (cin_ready && !board.core_reset_active && board.edge_index(board.now_ps()) - board.reset_end_cycle < 400) begin
+        board.error("cin_ready high while the core initializes");
+      end
+      if (!resetting && in_cell && !cin_ready) board.error("cin_ready fell inside a cell");
+    end
     if (cin_ready && !ready_low_seen) ready_rise_cycle = line_cycle;
     ready_low_seen = cin_ready;
 
@@ -114,7 +120,7 @@ module qm_west_driver (
     end
 
     // Drop a partial cell in reset
-    if (resetting) drop_current("reset");
+    if (resetting) drop_current();
 
     // Offer the next word
     if (!(cin_valid && !cin_ready && current != null)) begin

@@ -6,8 +6,8 @@ module qm_xcheck_tb;
 
   logic        clk_core = 1'b0;
   logic        clk_line = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_line_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_line_n = 1'b1;
   logic [15:0] scan_out;
   logic        cin_valid = 1'b0;
   logic        cin_ready;
@@ -114,6 +114,10 @@ module qm_xcheck_tb;
 
   // Scheduler: keep the slots it is given, then return them
   always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      slots.delete();
+      sch_rel_valid <= 1'b0;
+    end
     if (sch_rsp_valid === 1'b1) begin
       responses++;
       if (sch_rsp_empty === 1'b0) slots.push_back(int'(sch_rsp_slot));
@@ -152,7 +156,12 @@ module qm_xcheck_tb;
     end
   endtask
 
+  // Assert both resets before the first clock edge, so that every
+  // asynchronous reset sees a falling edge.
   initial begin
+    #1.0;
+    rst_core_n = 1'b0;
+    rst_line_n = 1'b0;
     $display("xcheck: reset");
     repeat (20) @(posedge clk_line);
     #1.3;
@@ -185,7 +194,6 @@ module qm_xcheck_tb;
     $display("xcheck: core reset with slots held");
     #2.7;
     rst_core_n = 1'b0;
-    slots.delete();
     repeat (10) @(posedge clk_line);
     #2.7;
     rst_core_n = 1'b1;

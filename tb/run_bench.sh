@@ -41,6 +41,14 @@ bench_files=(
   tb/dharana_qm_tb.sv
 )
 
+# Take the design's files in the order of design.json, else every file in rtl/
+if [ -f design.json ]; then
+  mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  design_files=("${design_files[@]/#rtl\//$rtl_dir/}")
+else
+  design_files=("$rtl_dir"/*.sv)
+fi
+
 mkdir -p "$build"
 
 # Build
@@ -50,7 +58,7 @@ if ! verilator --binary --timing -j "$jobs" --threads 1 --Mdir "$build/obj" \
     --top-module dharana_qm_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL -DUNIT_DELAY= +incdir+tb \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-    "$rtl_dir"/*.sv \
+    "${design_files[@]}" \
     tb/sky130_sram_2kbyte_1rw1r_32x512_8.v \
     "${bench_files[@]}" \
     > "$build/build.log" 2>&1; then
