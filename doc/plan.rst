@@ -1,0 +1,452 @@
+dharana_qm plan
+===============
+
+dharana_qm is the ingress queue manager of a four-port OC-12 ATM access
+concentrator. Cells arrive from header lookup in the line clock, cross into
+the core clock, wait in a holding FIFO while admission looks up their circuit,
+and stream east to the cell-memory controller with the slot that they will
+occupy in its 4,096-cell SSRAM. Each circuit's cells form a doubly linked
+list in link memory. The scheduler dequeues by circuit and returns slots when
+it has read them. When no slot is free, the circuit with the longest queue
+loses its tail frame. What you see at the ports is specified in the
+interface document; this document gives the structure behind it, its
+sizes and budgets, the floorplan and the clocking.
+
+The block is one flat level, ``dharana_qm``, in sky130 hd at 100 MHz, with 11
+SRAM macros. Names used by the limits: level ``dharana_qm``, modes ``func``
+and ``shift``, clocks ``clk_core`` and ``clk_line``, port prefixes ``cin_``,
+``cm_``, ``sch_`` and ``scan_``.
+
+Sizing
+------
+
+The parameter ``CIRCUITS`` (192 to 512) sets the number of circuits, depth
+counters and tree leaves. Slots, memories and throughput do not depend on
+it. Each circuit costs a 13-bit depth counter, its update logic and one node
+of the comparison tree, about two thirds of the design.
+
+The eleven macros are 683.1 by 416.5 um (0.285 mm2 each, 3.13 mm2 in all),
+not the 0.25 mm2 of the first estimate. The outline is set by the two macro
+rows (see Floorplan) at about 3,740 by 1,870 um, which is the 7.0 mm2
+ceiling. ``CIRCUITS`` is therefore the value in range whose design, after
+scan insertion, fills the core to 55% together with the macros, or the
+largest value that fits if the count nearest 85,000 cells would need more.
+The first synthesis at 512 and the chosen value are recorded in runs/.
+
+Circuit 0 is reserved for management and is never a push-out victim.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, setup / hold
+   * - ``clk_core``
+     - port ``clk_core``, south edge centre
+     - 10.0 ns
+     - 0.30 / 0.05 ns
+   * - ``clk_line``
+     - port ``clk_line``, west edge
+     - 12.86 ns, asynchronous to ``clk_core``
+     - 0.35 / 0.05 ns
+   * - both in ``shift``
+     - the same ports, from the tester
+     - 40.0 ns
+     - as above
+
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_line_n``.
+Each is asserted asynchronously and released through a two-flop reset
+synchronizer in its domain (``qm_reset_sync``). The line reset also reaches
+the framing and commit logic of the west port through a two-flop
+synchronizer as a synchronous clear, so that a cell being committed to the
+crossing when the reset falls is committed whole or dropped whole; only
+``cin_ready`` is cleared at once by the pin. The crossing's pointers are
+cleared only by the core reset, which is synchronized into both domains, so
+the two sides never disagree. A line reset alone therefore drops only the
+cell being received. A core reset alone empties every queue, returns every
+slot and clears the crossing. Minimum lengths are 8 cycles of ``clk_line``
+for ``rst_line_n`` and 8 cycles of each clock for ``rst_core_n``. That covers
+the two synchronizer stages, the clear stage of the west port and a margin
+for a clock edge lost to a reset that falls inside its setup window.
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
+both at 1 and clocks both domains at 25 MHz from their own ports. In test
+mode the reset synchronizers pass their pin through, so the tester controls
+every asynchronous reset. Scan is full scan with muxed scan flops, sixteen
+chains, each in one clock domain, so no lockup latch is needed. Clock gates
+are the kit's ``sdlclkp`` behind ``qm_clock_gate``, with the test enable on
+``test_mode | scan_en``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Job
+   * - ``qm_cell_in``
+     - line
+     - west port registers, cell framing, write side of the crossing,
+       roll-back of a partial cell
+   * - ``qm_cdc_fifo``
+     - both
+     - crossing of four whole cells in flops, Gray cell pointers through
+       ``qm_sync``
+   * - ``qm_hold_fifo``
+     - core
+     - holding FIFO on one macro (39 cells of 13 words) and its descriptor
+       queue in flops (circuit, EOF, CLP)
+   * - ``qm_admit``
+     - core
+     - threshold and discard decisions, slot allocation, linking
+   * - ``qm_free_list``
+     - core
+     - free slots as a LIFO list through link memory with its head entries
+       in registers, fill counter for slots never used, free count
+   * - ``qm_link_mem``
+     - core
+     - eight link banks and their port schedule
+   * - ``qm_state_mem``
+     - core
+     - two circuit-state banks, write forwarding, initialization sweep
+   * - ``qm_depth``
+     - core
+     - ``CIRCUITS`` depth counters of 13 bits, three update buses,
+       clock-gated by group
+   * - ``qm_max_tree``
+     - core
+     - pipelined maximum over the counters, lowest index on ties, circuit 0
+       masked
+   * - ``qm_pushout``
+     - core
+     - victim capture and the tail walk
+   * - ``qm_dequeue``
+     - core
+     - scheduler requests, responses and slot releases
+   * - ``qm_mgmt``
+     - core
+     - management cell decode, registers, counters, response cells
+   * - ``qm_east_out``
+     - core
+     - word pipeline to the east port with the slot
+   * - ``dharana_qm``
+     - both
+     - instances and wiring
+
+Wrappers: ``qm_sram_512x32`` (the kit's
+``sky130_sram_2kbyte_1rw1r_32x512_8`` with a register stage on port 0),
+``qm_clock_gate``, ``qm_sync`` and ``qm_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Count
+     - Contents
+   * - ``u_hold_ram``
+     - 1
+     - cell words, 39 cells of 13 words; port 0 writes, port 1 reads
+   * - ``u_link_ram0`` to ``u_link_ram7``
+     - 8
+     - per slot: next (12), previous (12), EOF, CLP; bank is slot[11:9],
+       word is slot[8:0]
+   * - ``u_state_ram0``, ``u_state_ram1``
+     - 2
+     - per circuit: head, tail and flags in bank 0; queued EOF cells and
+       threshold in bank 1
+
+The macros give read data after the falling edge, about 0.45 ns after it at
+the slow corner with the 10% derate that their typical-only view takes. A
+read therefore takes one cycle into a register. Port 0 of every macro faces
+the die edge and passes through a register stage in the edge strip, which
+adds one cycle each way; port 1 faces the channel.
+
+Cell time and port schedule
+---------------------------
+
+The core runs a free-running cell time of 13 phases. Port 1 of every link
+bank belongs to the push-out walk. Port 0 of the link banks serves the
+scheduled accesses in even phases 0 to 10 only, so that every two-cycle walk
+step has a port-0 cycle free in its bank, across the boundary between two
+cell times too: phase 12 and the odd phases belong to the walk's free-list
+writes. The state banks are read on port 1 in the cycle that an engine needs
+and written on port 0; a compare of circuit indexes forwards the writes
+still in flight to a read of the same circuit. The reference model checks
+the schedule over two cell times.
+
+.. list-table:: Port schedule of one cell time
+   :header-rows: 1
+
+   * - Phase
+     - Link banks, port 0
+     - State banks, port 1 read
+     - State banks, port 0 write issued
+   * - 0
+     - free-list refill read
+     - dequeue
+     - 
+   * - 1
+     - walk push write
+     - admission
+     - push-out capture or close
+   * - 2
+     - dequeue head-entry read
+     - 
+     - 
+   * - 3
+     - walk push write
+     - 
+     - 
+   * - 4
+     - spare
+     - 
+     - 
+   * - 5
+     - walk push write
+     - link
+     - admission flags
+   * - 6
+     - release push write
+     - 
+     - dequeue (head, frames, flags)
+   * - 7
+     - walk push write
+     - 
+     - 
+   * - 8
+     - link new entry write
+     - management
+     - link (tail, head, frames, flags)
+   * - 9
+     - walk push write
+     - 
+     - management threshold
+   * - 10
+     - link old tail's next, masked write
+     - 
+     - 
+   * - 11
+     - walk push write
+     - push-out capture or close
+     - 
+   * - 12
+     - walk push write
+     - 
+     - 
+
+Port 1 of the link banks carries only the walk's reads. The state banks see
+five reads and five writes per cell time. Writes issued in phase N reach the
+macro one cycle later through the port-0 register stage. The reads forward
+the writes still in flight by byte lane: the dequeue and admission reads
+forward a push-out write, the link read forwards the admission and dequeue
+writes, and the management read forwards the link write; no read needs more
+than two. On port 0 alone, without forwarding, the same work would hold the
+state banks for 26 of the 13 cycles.
+
+Enqueue
+-------
+
+The core takes a whole cell from the crossing only at phase 0 of a cell
+time, one word a cycle, and writes it into the holding FIFO. Admission works
+on the cell at the head of the holding FIFO, in that cell's enqueue cell
+time, from a fresh state read and the circuit's depth (a two-stage 512:1
+multiplexer). When the holding FIFO is empty, the arriving cell is the head
+in the cycle that it leaves the crossing. The state banks sit at the east
+end, next to the east port, for the latency budget:
+
+.. list-table:: Enqueue pipeline with the holding FIFO empty
+   :header-rows: 1
+
+   * - Phase
+     - Step
+   * - 0
+     - word 0 leaves the crossing and is written into the holding FIFO; the
+       cell's circuit, EOF and CLP are latched for admission
+   * - 1
+     - state read on port 1 of both state banks; depth read (two-stage
+       multiplexer)
+   * - 2
+     - read data arrive after the falling edge and are registered
+   * - 3
+     - writes in flight forwarded; depth compared with the threshold
+   * - 4
+     - decision; the slot is the free list's head
+   * - 5
+     - read address of word 0 on port 1 of the holding FIFO
+   * - 6
+     - word 0 arrives after the falling edge and is registered
+   * - 7
+     - word 0 and the slot in the east pipeline register
+   * - 8
+     - word 0 and the slot in the east port register (``cm_valid``)
+
+The budget of 8 cycles is met with no cycle to spare. The decision at phase
+4 is also where a cell that finds no slot asks for push-out.
+
+A cell that finds no free slot waits at the head and is decided again from a
+fresh state read in the next cell time. The slot is linked into its circuit's
+queue only after the cell's word 12 is accepted at the east port.
+
+Push-out
+--------
+
+When a cell would be admitted but no slot is free, ``qm_pushout`` takes the
+comparison tree's current maximum as the victim. It waits until none of the
+victim's admitted cells still awaits linking, then captures the victim with a
+scheduled state read-modify-write that sets the push-out mark and, if the
+tail frame is still arriving, the discarding flag. The walk keeps the
+victim's live head and linked count in registers, and every dequeue of the
+victim during the walk goes through them. The walk goes back from the tail
+over the previous pointers on port 1 of the eight link banks: address
+register, bank, read data after the falling edge, eight-way multiplexer,
+register. That loop cannot be pipelined, so ``qm_pushout`` sits at the
+centroid of the link banks. Each step returns one slot to the free list and
+decrements the depth. The walk ends at the previous frame's EOF cell, which
+becomes the tail, or when the count reaches zero. If the frame is partly
+dequeued its EOF cell is kept. Its closing state write keeps the head that
+the dequeues left and clears the mark.
+
+Comparison tree
+---------------
+
+The tree finds the maximum of the ``CIRCUITS`` counters in registered stages
+of two comparison levels each. The counters take three update buses
+(enqueue +1, dequeue -1, push-out -1), each registered again in every
+counter group, so that the broadcast has one short net per group.
+
+Floorplan
+---------
+
+The die is 3,740 by 1,870 um (6.99 mm2, aspect 2.0), with the core 5.5 um
+inside it. The outline follows from the macro rows: five macros of 683.1 um
+and four gaps of 60 um make a row 3,655.5 um long, and two rows of 416.5 um
+with their strips and the channel make the height. At the 7.0 mm2 ceiling
+that leaves a channel of 942.8 um between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size or place
+     - Reason
+   * - north row, west to east
+     - ``u_link_ram0`` to ``u_link_ram3``, ``u_state_ram0``, mirrored (MX)
+     - port 1 of every macro faces the channel, so the walk's loop is short
+   * - south row, west to east
+     - ``u_link_ram4`` to ``u_link_ram7``, ``u_state_ram1``, unmirrored (R0)
+     - as above
+   * - macro gaps
+     - 60 um, soft placement blockage
+     - port-0 and edge-pin wiring
+   * - edge strips
+     - 15 rows (40.8 um) between each row and the die edge
+     - a register stage for every port-0 pin (R9)
+   * - ``u_hold_ram``
+     - turned (R270), 165.6 um from the west core edge, centred in the channel
+     - its write pins face the crossing at the west edge; its port-0 stage
+       sits in a 40 um band west of it
+   * - macro tops
+     - 0.8 um above a multiple of 6.9 um
+     - keeps the router's tracks clear of the macro pins
+   * - west pins
+     - ``clk_line`` and the ``cin_`` port, along the channel
+     - header lookup abuts there
+   * - east pins
+     - the ``cm_`` port, along the channel
+     - next to the state banks and the east pipeline
+   * - north pins
+     - ``sch_deq_`` and ``sch_rsp_`` over the gap between
+       ``u_link_ram2`` and ``u_link_ram3``, ``sch_rel_`` over the next gap
+       east
+     - the two gaps nearest the dequeue logic
+   * - south pins
+     - ``clk_core`` at the centre, reset, test and scan within 250 um of it
+     - the tester's side
+
+The depth counters, the comparison tree and ``qm_pushout`` fill the channel;
+the placer puts them near the centroid of the eight link banks, which is
+where the walk's loop wants them. Taps are placed every 14 um in every row.
+The floorplan check (``make check-floorplan``) holds the placed design to
+this table: outline and aspect, macro rows, orientations, gaps and grid,
+halos and blockages, port-0 registers in their strips, pin edges, the grid's
+feed pins, the signal layers and the sixteen scan chains.
+
+Power grid
+----------
+
+met1 rails (0.48 um) run along every row, met4 straps (1.6 um, every
+110.4 um) run north to south, and met5 straps (3.2 um, VDD and VSS 12 um
+apart, a pair every 100.76 um) run east to west over the whole die, macros
+included. met5 carries nothing but the grid. The supply enters only at the
+met5 strap ends on the west and east edges (42 pins per net), which is how
+the chip feeds the block. The macros join the grid through their met4 ring
+pins (``vccd1`` and ``vssd1``). The turned holding FIFO's ring runs east to
+west, so two extra met5 pairs lie over it.
+
+The strap sizes follow from the 3% limit at the typical corner (54 mV per
+rail). With 11 SRAMs at 6 mW and 87 mW of logic (the placement estimate at
+10% toggle), the block draws 153 mW, 85 mA per rail. Each met5 strap of a
+net carries the current of its band of height P, drawn evenly along the
+width W and fed from both ends, so its largest drop is at the middle:
+
+.. math::
+
+   \Delta V_5 = \frac{I \, \rho_5 \, W}{8 \, H} \cdot \frac{P}{w_5}
+            = 0.61\ \text{mV} \cdot \frac{P}{w_5}
+
+with I = 85 mA, rho5 = 0.0285 ohm/sq, W = 3,740 um and H = 1,870 um. Half the
+budget (27 mV) for met5 allows P/w5 up to 44; the grid uses 100.76/3.2 =
+31.5, which gives 19.1 mV. The met4 straps between two met5 pairs add
+0.05 mV and the met1 rails between met4 straps 0.013 mV. The grid analysis
+at placement read 19.5 mV on VDD and 19.6 mV on VSS (1.09%). The met4 straps
+take about 4% of the met4 tracks.
+
+Clock trees
+-----------
+
+``clk_core`` is a balanced tree from the south centre. The macros' clock
+pins hang on the register tree, so that a macro and the registers that it
+talks to see one latency. Skew at port registers is held to 2% of the
+period. ``clk_line`` has a small local tree at the west edge.
+
+Verification
+------------
+
+The interface document is the specification, and model/ holds a reference
+model of it with the port schedule check. The testbench in tb/ is
+self-checking and written from the specification. Its runs are listed in
+design.json; a sustained workload measures the figures that the limits hold
+as goals and gives the activity for power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Meaning
+   * - ``enqueue_cycles_per_cell``
+     - at most 13
+     - core cycles per cell, draining a full holding FIFO
+   * - ``dequeue_cycles_per_cell``
+     - at most 13
+     - core cycles per response, back-to-back requests
+   * - ``pushout_cycles_per_slot``
+     - at most 2
+     - core cycles per returned slot, during a walk of at least 100 slots
+   * - ``enqueue_latency_cycles``
+     - at most 8
+     - largest latency seen with slots free
+
+Every slot is always in exactly one place: free (or above the fill counter),
+one circuit's queue, admitted and not yet linked, or dequeued and awaiting
+release. The testbench checks this at the end of every run, and an assertion
+holds every depth counter above underflow.

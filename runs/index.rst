@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow
+corner (ss, 1.60 V, 100 C) on ``clk_core`` unless the record says otherwise.
+Each run has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - first synthesis, CIRCUITS 512 and 352
+     - 483f2f9
+     - synthesis
+     - -1.51 / -1.54
+     - -2154 / -1746
+     - 
+     - 
+     - 
+     - 0.807 / 0.609
+     - first_synthesis.rst
