@@ -32,3 +32,35 @@ reason = "the SRAM view limits these pins to 0.04 ns, the end of its tables, whi
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_line_sync.stage1_q", "u_core_reset_line_sync.stage2_q", "u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "the core reset pin, released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_line_n"]
+to = ["u_cell_in.u_ready_reset_sync.stage1_q", "u_cell_in.u_ready_reset_sync.stage2_q", "u_cell_in.u_line_reset_sync.stage1_q"]
+reason = "the line reset pin: a reset synchronizer for the port's ready flop, and a two-flop synchronizer that turns it into the synchronous clear of the framing logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_fifo.read_gray_q", "u_cdc_fifo.write_gray_q", "u_state_mem.running"]
+reason = "Gray-coded cell pointers of the crossing in each direction, and the core's ready level into the line domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_fifo.cell_words", "u_cdc_fifo.cell_circuits"]
+reason = "whole cells held in the crossing's buffer; the core reads a cell only once the synchronized write pointer shows it committed, and the line side rewrites it only once the synchronized read pointer shows it read"
+
+# scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement; in functional mode scan_en and test_mode are 0"
