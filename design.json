@@ -69,7 +69,7 @@
       "+test=pushout",
       "+test=walk",
       "+test=link",
-      "+test=discard",
+      "+test=circuits",
       "+test=contention",
       "+test=management",
       "+test=reset_line",

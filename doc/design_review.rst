@@ -24,7 +24,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - high
      - Only whole cells cross. The core takes a cell from the crossing at
        phase 0 of a cell time and reads the circuit's state in that cycle.
-     - ``enqueue_phases`` (arrivals at each phase, bound checked per cell);
+     - ``latency`` (arrivals at each phase, bound checked per cell);
        FIGURE enqueue_latency_cycles and its goal
    * - R2
      - Free count 0 while circuit 7 receives a long frame. Its next cell has
@@ -35,7 +35,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - Victim capture is a scheduled state read-modify-write that sets the
        push-out mark and the discarding flag. A waiting cell is decided
        again from a fresh read in every cell time.
-     - ``pushout_midframe``; slot conservation at the end of every run
+     - ``pushout``; slot conservation at the end of every run
    * - R3
      - The victim holds one frame s0..s9. A dequeue takes s0 and writes head
        s1 while the walk keeps its stored head s0; the walk frees s1 and s0,
@@ -44,7 +44,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - The walk keeps the victim's live head and linked count, every dequeue
        of the victim goes through them, and the walk stops at count zero.
        The closing write keeps the head that the dequeues left.
-     - ``pushout_dequeue`` (a dequeue at each cycle offset of the walk);
+     - ``walk`` (a dequeue at each cycle offset of the walk);
        depth underflow assertion; slot conservation
    * - R4
      - A slot is linked at cycle 5 while word 12 reaches the east port at
@@ -54,7 +54,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - A slot is linked only after its cell's word 12 is accepted at the
        east port. "Admitted, not linked" is a state in the conservation
        check.
-     - ``link_window`` (dequeues while a cell streams, ``cm_ready``
+     - ``link`` (dequeues while a cell streams, ``cm_ready``
        toggling; every returned slot's 13 words checked)
    * - R5
      - 13 is odd, so phases 12 and 0 are adjacent and both even. A walk step
@@ -64,7 +64,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - Scheduled link port-0 accesses use phases 0 to 10 only; phase 12 and
        the odd phases belong to the walk.
      - schedule check of the reference model over two cell times;
-       ``pushout_phases``; FIGURE pushout_cycles_per_slot and its goal
+       ``walk`` (walks crossing every phase); FIGURE pushout_cycles_per_slot and its goal
    * - R6
      - A line reset after word 4 of a cut-through cell leaves the east
        pipeline waiting for word 5, and every later cell is misframed. A
@@ -73,7 +73,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - Only whole cells cross; a line reset or a misplaced ``cin_first``
        rolls the write side back; the crossing's pointers are cleared only
        by the core reset, synchronized into each side.
-     - ``reset_line``, ``reset_core``, ``reset_both`` (each reset alone at
+     - ``reset_line``, ``reset_core``, ``reset_random`` (each reset alone at
        each word and transfer cycle, both together, minimum length, random
        point, access in the first cycle after)
    * - R7
@@ -84,7 +84,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - Early packet discard at a frame's first cell; in mid-frame, partial
        packet discard keeps the EOF cell; a push-out discard drops through
        the EOF.
-     - ``discard`` (threshold reached mid-frame, then a whole frame; frame
+     - ``management`` (threshold reached mid-frame, then a whole frame; frame
        boundaries checked at the scheduler)
    * - R8
      - On port 0 alone the state banks need 16 cycles of access per
@@ -92,7 +92,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - high
      - State is read on port 1 when needed and written on port 0, with the
        writes in flight forwarded by a compare of circuit indexes.
-     - schedule check of the reference model; ``same_circuit``
+     - schedule check of the reference model; ``contention``
        (back-to-back enqueue, dequeue and management on one circuit);
        FIGURE enqueue_cycles_per_cell and dequeue_cycles_per_cell
    * - R9
@@ -122,7 +122,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - high
      - A victim is captured only when none of its admitted cells awaits
        linking. Admission is stopped anyway while no slot is free.
-     - ``pushout_midframe`` (case with the last slot taken by the victim);
+     - ``pushout`` (case with the last slot taken by the victim);
        slot conservation
    * - S2
      - The scheduler has sent the first part of a frame when push-out
@@ -132,7 +132,7 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - The state records that a frame is partly dequeued. Push-out then
        keeps that frame's EOF cell queued, or queues it when it arrives,
        and a dequeue never starts a frame that is being removed.
-     - ``pushout_dequeue``; frame-boundary check of the scoreboard in every
+     - ``walk``; frame-boundary check of the scoreboard in every
        run
    * - S3
      - ``rst_line_n`` falls just before a ``clk_line`` edge while word 12 is
@@ -158,4 +158,4 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - medium
      - Such cells are discarded and counted at admission, dequeues answer
        empty, and management reads give depth 0.
-     - ``management``
+     - ``management``, ``circuits``

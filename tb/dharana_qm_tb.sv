@@ -463,7 +463,7 @@ module dharana_qm_tb;
       "pushout":    test_pushout();
       "walk":       test_walk();
       "link":       test_link();
-      "discard":    test_discard();
+      "circuits":   test_circuits();
       "contention": test_contention();
       "management": test_management();
       "reset_line": test_reset_line();

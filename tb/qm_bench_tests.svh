@@ -656,7 +656,83 @@
       drain_circuit(VICTIM);
       board.check(frame[2].dequeued, "the kept EOF was not dequeued");
     end
+
+    say("two one-cell frames ahead of the frame being removed, then new cells on the victim");
+    begin
+      qm_cell ahead[$];
+      qm_cell frame[$];
+      qm_cell after[$];
+      qm_cell trigger;
+      qm_response response;
+      settle();
+      if (board.free_estimate() < 32) release_to(32);
+      fill_exact(32);
+      send_frame(VICTIM, 1, EXPECT_ADMIT, ahead);
+      send_frame(VICTIM, 1, EXPECT_ADMIT, ahead);
+      send_frame(VICTIM, 30, EXPECT_ADMIT, frame);
+      wait_decided(frame[$]);
+      wait_core(LINK_WINDOW + 4);
+      trigger = make_cell(TRIGGER, 1, EXPECT_ADMIT);
+      u_west.send(trigger);
+      wait_decided(trigger);
+
+      // The whole tail frame goes, so the second one-cell frame is the new tail.
+      read_after_pushout(VICTIM, response);
+      foreach (frame[i]) if (!frame[i].pushed) board.remove_pushed(frame[i], board.sample_cycle());
+      if (response != null) board.check_state(response, VICTIM, 0, 0);
+      send_frame(VICTIM, 3, EXPECT_ADMIT, after);
+      wait_decided(after[$]);
+      drain_circuit(VICTIM);
+      foreach (ahead[i]) board.check(ahead[i].dequeued, $sformatf("%s ahead of the removed frame was lost", ahead[i].name()));
+      foreach (after[i]) board.check(after[i].dequeued, $sformatf("%s queued after the push-out was lost", after[i].name()));
+    end
+
+    // The scheduler dequeues the victim back to back from before push-out
+    // starts, so that for some length the walk and a dequeue meet at the
+    // frame's last linked cell.
+    say("back-to-back dequeues meet the walk at the frame's last cell");
+    for (int length = 6; length <= 30; length++) begin
+      qm_cell frame[$];
+      qm_request requests[$];
+      qm_request request;
+      qm_cell trigger;
+      longint base;
+      int dequeued;
+      settle();
+      if (board.free_estimate() < length) release_to(length);
+      fill_exact(length);
+      send_frame(VICTIM, length, EXPECT_ADMIT, frame);
+      wait_decided(frame[$]);
+      wait_core(LINK_WINDOW + 4);
+      request = u_scheduler.dequeue(VICTIM);
+      u_scheduler.wait_request(request);
+      base = board.pushes;
+      trigger = make_cell(TRIGGER, 1, EXPECT_ADMIT);
+      u_west.send(trigger);
+      for (int k = 0; k < length; k++) requests.push_back(u_scheduler.dequeue(VICTIM));
+      wait_decided(trigger);
+      foreach (requests[i]) u_scheduler.wait_request(requests[i]);
+      drain_circuit(VICTIM);
+      board.check(frame[$].dequeued, $sformatf("length %0d: the EOF of the partly dequeued frame was not kept", length));
+      dequeued = 0;
+      foreach (frame[i]) begin
+        dequeued += frame[i].dequeued;
+        board.check(frame[i].dequeued != frame[i].pushed, $sformatf("%s: dequeued %0d, pushed out %0d", frame[i].name(),
+                                                                   frame[i].dequeued, frame[i].pushed));
+      end
+      say($sformatf("length %0d: %0d dequeued, %0d pushed out", length, dequeued, board.pushes - base));
+    end
     finish_run();
+  endtask
+
+  // Read a circuit until push-out has finished with it
+  task automatic read_after_pushout(int circuit, output qm_response response);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_circuit(circuit, response);
+      if (response == null || !response.under_pushout()) return;
+      wait_core(4 * CELL_TIME);
+    end
+    board.error($sformatf("circuit %0d still under push-out after eight reads", circuit));
   endtask
 
   function automatic int count_pushed(qm_cell cells[$]);
@@ -729,12 +805,10 @@
   endtask
 
   // R7 and circuit indexes at or above CIRCUITS
-  task automatic test_discard();
+  task automatic discard_checks();
     qm_cell cells[$];
     qm_cell request;
     qm_request dequeue;
-    watchdog_us = 2000.0;
-    start_run();
 
     say("threshold 10, depth 6, a 20-cell frame: partial packet discard keeps the EOF");
     void'(write_threshold(20, 10));
@@ -805,7 +879,12 @@
       say("CIRCUITS is 512, so no index lies at or above it");
     end
     settle();
-    finish_run();
+
+    say("back-to-back cells alternate between a circuit at threshold 0 and one at 4096");
+    void'(write_threshold(24, 0));
+    for (int i = 0; i < 30; i++) send_cell(24 + i % 2, 1, i % 2 == 1 ? EXPECT_ADMIT : EXPECT_DISCARD);
+    read_state(24, 0, 0);
+    read_state(25, 0, 0);
   endtask
 
   // R8: enqueue, dequeue and management back to back on one circuit
@@ -848,7 +927,7 @@
     wait_core(CELL_TIME + 2);
   endtask
 
-  // Management commands and every word of the response
+  // Management commands, every word of the response, and the discards
   task automatic test_management();
     qm_response response;
     qm_cell cells[$];
@@ -857,7 +936,7 @@
     longint first_count;
     longint first_cycle;
     int free_before;
-    watchdog_us = 2000.0;
+    watchdog_us = 4000.0;
     start_run();
 
     say("reset values");
@@ -957,6 +1036,9 @@
     if (response != null) board.check_free(response, free_before);
     u_scheduler.hold = 0;
     u_scheduler.release_all();
+    quiet();
+
+    discard_checks();
     finish_run();
   endtask
 
@@ -1200,5 +1282,224 @@
     end
     traffic_on = 0;
     settle();
+    finish_run();
+  endtask
+
+  // Every circuit: counters, read selects and the longest-queue search
+  int victim_count[512];
+  int read_target = 0;
+
+  // Victim by the specification's rule: largest depth, lowest index on ties
+  function automatic int longest_queue();
+    int longest;
+    longest = -1;
+    for (int c = 1; c < CIRCUITS; c++) begin
+      if (board.queue[c].size() > 0 && (longest < 0 || board.queue[c].size() > board.queue[longest].size())) longest = c;
+    end
+    return longest;
+  endfunction
+
+  function automatic bit depths_equal();
+    for (int c = 2; c < CIRCUITS; c++) begin
+      if (board.queue[c].size() != board.queue[1].size()) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Read the circuits in turn, from the top down
+  function automatic int next_read_target();
+    read_target = read_target <= 1 ? CIRCUITS - 1 : read_target - 1;
+    return read_target;
+  endfunction
+
+  // Read a circuit while no slot is free. Its response waits for a slot and
+  // starts push-out, so it must get the tail slot of the predicted victim.
+  // Every queue holds one-cell frames, so the tail frame is the tail cell.
+  task automatic read_pushing_out(int circuit);
+    qm_cell request;
+    qm_cell tail;
+    qm_response response;
+    int tail_circuit[int];
+    int victim;
+    int depth;
+    int head_slot;
+    int tail_slot;
+    int loser;
+    victim = longest_queue();
+    if (victim < 0) begin
+      board.error("no queued cell left for push-out");
+      return;
+    end
+    tail = board.queue[victim][$];
+    for (int c = 1; c < CIRCUITS; c++) if (board.queue[c].size() > 0) tail_circuit[board.queue[c][$].slot] = c;
+    depth = board.queue[circuit].size();
+    head_slot = depth > 0 ? board.queue[circuit][0].slot : 0;
+    tail_slot = depth > 0 ? board.queue[circuit][$].slot : 0;
+
+    request = start_read(circuit);
+    wait_response(request);
+    response = request.response;
+    if (response == null) return;
+    loser = tail_circuit.exists(response.slot) ? tail_circuit[response.slot] : -1;
+    board.check(tail.pushed && response.slot == tail.slot,
+                $sformatf("push-out chose circuit %0d (slot %0d), expected circuit %0d of depth %0d (slot %0d)",
+                          loser, response.slot, victim, board.queue[victim].size() + tail.pushed, tail.slot));
+    board.check(response.depth() == depth && response.empty() == (depth == 0),
+                $sformatf("circuit %0d reads depth %0d (empty %0d), expected %0d", circuit, response.depth(), response.empty(),
+                          depth));
+    if (depth > 0) begin
+      board.check(response.head_slot() == head_slot && response.tail_slot() == tail_slot && response.frames() == depth,
+                  $sformatf("circuit %0d reads head %0d, tail %0d, %0d frames; expected %0d, %0d, %0d", circuit,
+                            response.head_slot(), response.tail_slot(), response.frames(), head_slot, tail_slot, depth));
+    end
+    board.check_free(response, 0);
+    victim_count[victim]++;
+    wait_core(2 * CELL_TIME);
+  endtask
+
+  // Fill every slot with one-cell frames: every circuit gets an equal share,
+  // and the rest go to the odd circuits first and then to the lowest even ones
+  task automatic fill_every_circuit();
+    int share;
+    int rest;
+    int count[512];
+    qm_cell last;
+    share = SLOTS / (CIRCUITS - 1);
+    rest = SLOTS % (CIRCUITS - 1);
+    for (int c = 1; c < CIRCUITS; c++) count[c] = share;
+    for (int c = 1; c < CIRCUITS && rest > 0; c += 2) begin
+      count[c]++;
+      rest--;
+    end
+    for (int c = 2; c < CIRCUITS && rest > 0; c += 2) begin
+      count[c]++;
+      rest--;
+    end
+    board.check(board.free_estimate() == SLOTS, $sformatf("%0d slots free before the fill", board.free_estimate()));
+    for (int round = 0; round <= share; round++) begin
+      for (int c = 1; c < CIRCUITS; c++) begin
+        if (round < count[c]) begin
+          last = make_cell(c, 1, EXPECT_ADMIT);
+          u_west.send(last);
+          throttle(4);
+        end
+      end
+      say($sformatf("filling: round %0d of %0d sent", round + 1, share + 1));
+    end
+    wait_decided(last);
+    wait_core(LINK_WINDOW + 4);
+    board.check(board.free_estimate() == 0, $sformatf("%0d slots free after the fill", board.free_estimate()));
+  endtask
+
+  // Add cells to a set of circuits without push-out, in slots that the
+  // scheduler frees by dequeuing and releasing response cells
+  task automatic raise_circuits(int circuits[$], int cells);
+    qm_request request;
+    qm_cell last;
+    int count;
+    int waited;
+    count = circuits.size() * cells;
+    board.check(board.queue[0].size() >= count, $sformatf("only %0d response cells to free %0d slots", board.queue[0].size(), count));
+    for (int i = 0; i < count; i++) request = u_scheduler.dequeue(0);
+    u_scheduler.wait_request(request);
+    waited = 0;
+    while ((board.held_count > 0 || u_scheduler.held_slot.size() > 0) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    // A released slot can take two cell times to be allocated again.
+    wait_core(3 * CELL_TIME);
+    board.check(board.free_estimate() == count, $sformatf("%0d slots free, expected %0d", board.free_estimate(), count));
+    foreach (circuits[i]) begin
+      for (int k = 0; k < cells; k++) begin
+        last = make_cell(circuits[i], 1, EXPECT_ADMIT);
+        u_west.send(last);
+        throttle(4);
+      end
+    end
+    wait_decided(last);
+    wait_core(LINK_WINDOW + 4);
+    board.check(board.free_estimate() == 0, $sformatf("%0d slots free after raising %0d circuits", board.free_estimate(),
+                                                      circuits.size()));
+  endtask
+
+  // Counters, reads and push-out victims of every circuit
+  task automatic test_circuits();
+    qm_cell reads[$];
+    int steps;
+    int missed;
+    watchdog_us = 9000.0;
+    start_run();
+    u_scheduler.drain_management = 0;
+    u_scheduler.release_delay_min = 1;
+    u_scheduler.release_delay_max = 8;
+
+    say("fill every slot, no dequeues");
+    fill_every_circuit();
+
+    say("reads with no slot free: each response pushes out the longest queue");
+    steps = 0;
+    while (!depths_equal() && steps < SLOTS) begin
+      read_pushing_out(next_read_target());
+      steps++;
+    end
+    say($sformatf("%0d reads until every circuit holds %0d cells; now each circuit in turn at equal depths", steps,
+                  board.queue[1].size()));
+    foreach (victim_count[c]) victim_count[c] = 0;
+    for (int c = 1; c < CIRCUITS; c++) read_pushing_out(next_read_target());
+    missed = 0;
+    for (int c = 1; c < CIRCUITS; c++) missed += victim_count[c] == 0;
+    board.check(missed == 0, $sformatf("%0d circuits were never the victim at equal depths", missed));
+
+    // Raise the first circuit of every right half at one level of the
+    // search, two cells above the rest, then read until they are level again.
+    for (int level = 2; (1 << (level - 1)) < CIRCUITS; level++) begin
+      int raised[$];
+      for (int c = 1 << (level - 1); c < CIRCUITS; c += 1 << level) raised.push_back(c);
+      say($sformatf("level %0d: circuits %0d, %0d and up two cells deeper than the rest", level, raised[0],
+                    raised.size() > 1 ? raised[1] : raised[0]));
+      raise_circuits(raised, 2);
+      for (int i = 0; i < 2 * raised.size(); i++) read_pushing_out(next_read_target());
+      board.check(depths_equal(), $sformatf("level %0d: depths differ after the raised circuits were pushed out", level));
+    end
+
+    say("core reset");
+    u_scheduler.drain_management = 1;
+    u_scheduler.release_delay_min = 20;
+    u_scheduler.release_delay_max = 200;
+    wait_core(2);
+    #2.5;
+    assert_core_reset();
+    wait_line(12);
+    release_core_reset();
+    wait_ready();
+
+    say("thresholds 1 to 7, and one cell past the threshold on every circuit");
+    for (int c = 1; c < CIRCUITS; c++) begin
+      void'(write_threshold(c, 1 + c % 7));
+      throttle(4);
+    end
+    for (int round = 0; round <= 7; round++) begin
+      for (int c = 1; c < CIRCUITS; c++) begin
+        if (round <= 1 + c % 7) begin
+          send_cell(c, 1, round < 1 + c % 7 ? EXPECT_ADMIT : EXPECT_DISCARD);
+          throttle(4);
+        end
+      end
+    end
+    settle();
+
+    say("state of every circuit");
+    for (int c = 1; c < CIRCUITS; c++) begin
+      reads.push_back(start_read(c));
+      throttle(4);
+    end
+    foreach (reads[i]) begin
+      wait_response(reads[i]);
+      if (reads[i].response != null) board.check_state(reads[i].response, i + 1, 0, 0);
+    end
+
+    say("dequeue every circuit");
+    drain_all();
     finish_run();
   endtask
