@@ -8,3 +8,5 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT_TOOL ?= laypnr
 LAYOUT = $(LAYOUT_TOOL) -exit
 
+# Equivalence checker, run by its own wrapper
+EQUIVALENCE ?= tools/eqcheck.sh
