@@ -18,6 +18,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(BUILD)/views/$(SRAM).lef
 
@@ -37,16 +38,17 @@ DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_
   sky130_fd_sc_hd__o221ai_1 sky130_fd_sc_hd__o22ai_1 sky130_fd_sc_hd__o2bb2ai_1 sky130_fd_sc_hd__o311ai_0 \
   sky130_fd_sc_hd__o31ai_1 sky130_fd_sc_hd__o32ai_1 sky130_fd_sc_hd__o41ai_1
 
-export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW SRAM_LIB SRAM_LEF SDC DONT_USE RTL_FILES
+export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SRAM_LIB SRAM_LEF SDC DONT_USE RTL_FILES
 
 # Stage outputs
 NETLIST := $(BUILD)/synth/$(TOP).v
-LAYOUT_STAGES := 1_floorplan 2_scan 3_power 4_global 5_stitch 6_repair 7_place
+LAYOUT_STAGES := 1_floorplan 2_scan 3_power 4_global 5_stitch 6_repair 7_place \
+  8_cts 9_route_global 10_route_detail 11_eco
 layout_db = $(BUILD)/layout/$(1).odb
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: all views synth floorplan place check-floorplan picture clean $(LAYOUT_STAGES) FORCE
+.PHONY: all views synth floorplan place cts route check-floorplan picture clean $(LAYOUT_STAGES) FORCE
 all: place
 
 # Content stamps
@@ -101,9 +103,18 @@ $(eval $(call layout_stage,4_global,place_global))
 $(eval $(call layout_stage,5_stitch,scan_stitch))
 $(eval $(call layout_stage,6_repair,repair))
 $(eval $(call layout_stage,7_place,place_detail))
+$(eval $(call layout_stage,8_cts,cts))
+$(eval $(call layout_stage,9_route_global,route_global))
+$(eval $(call layout_stage,10_route_detail,route_detail))
+$(eval $(call layout_stage,11_eco,eco))
+
+# From the clock tree on, stages time both sign-off modes
+$(foreach stage,8_cts 9_route_global 10_route_detail 11_eco,$(eval $(STAMPS)/$(stage).sha: flow/scenes.tcl flow/reports.tcl))
 
 floorplan: 3_power
 place: 7_place
+cts: 8_cts
+route: 10_route_detail
 $(BUILD)/layout/%.def: $(BUILD)/layout/%.odb ;
 
 # Floorplan and scan check on the placed design
@@ -116,5 +127,76 @@ picture: $(BUILD)/$(TOP)_placed.png
 $(BUILD)/$(TOP)_placed.png: $(PLACED_DEF) flow/picture.tcl
 	DEF=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Final views from the routed layout
+FINAL := $(BUILD)/final
+FINAL_STAGE := $(BUILD)/layout/11_eco
+.PHONY: final gds eqcheck scan-sim check-flow flow-ci outline
+final: $(FINAL)/$(TOP).def
+$(FINAL)/$(TOP).def: $(call layout_db,11_eco)
+	@mkdir -p $(FINAL)
+	cp $(FINAL_STAGE).odb $(FINAL)/$(TOP).odb
+	cp $(FINAL_STAGE).v $(FINAL)/$(TOP).v
+	cp $(FINAL_STAGE).slow.spef $(FINAL)/$(TOP).slow.spef
+	cp $(FINAL_STAGE).fast.spef $(FINAL)/$(TOP).fast.spef
+	cp $(FINAL_STAGE).def $@
+$(FINAL)/$(TOP).v: $(FINAL)/$(TOP).def ;
+
+# GDS merged from the routed DEF, the cells' and the SRAM's layouts
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(KIT_SRAM_DIR)/gds/$(SRAM).gds
+gds: $(FINAL)/$(TOP).gds
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds.py $(SRAM_LEF)
+	@mkdir -p $(LOGS)
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
+	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(TECH_LEF) $(CELL_LEF) $(abspath $(SRAM_LEF))" \
+	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" 2>&1 | tee $(LOGS)/gds.log
+
+# Equivalence of the routed netlist with the RTL
+eqcheck: $(FINAL)/$(TOP).v
+	TOP=$(TOP) NETLIST=$< STAGES=$(BUILD)/synth/stages WORK=$(BUILD)/eqcheck $(EQUIVALENCE) 2>&1 | tee $(LOGS)/eqcheck.log
+
+# Scan shift through every chain of the routed netlist
+scan-sim: $(FINAL)/$(TOP).v
+	python3 tests/scan/run_scan_shift.py --netlist $< --build $(BUILD)/scan_sim \
+	  --sram-model tb/$(SRAM).v --threads $(THREADS) 2>&1 | tee $(LOGS)/scan_sim.log
+
+# Routing, constraints, macros, supplies and slack of the routed layout
+check-flow: $(FINAL)/$(TOP).def
+	INPUT=$(FINAL_STAGE).odb SPEF_STEM=$(FINAL_STAGE) REPORTS=$(BUILD)/reports \
+	  $(LAYOUT) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow.log
+flow-ci: check-flow eqcheck
+
+# Outline and utilization after scan, after placement and routed
+outline: $(call layout_db,5_stitch) $(call layout_db,7_place)
+	@for stage in 5_stitch 7_place 11_eco; do \
+	  if [ -f $(BUILD)/layout/$$stage.odb ]; then INPUT=$(BUILD)/layout/$$stage.odb $(LAYOUT) flow/report_outline.tcl | grep '^outline:'; fi; \
+	done
+
 clean:
 	rm -rf $(BUILD)
+
+# Checks
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci model unit bench bench-signoff early
+model:
+	model/run_checks.sh
+
+unit:
+	tests/unit/run_depth_tree.sh
+	tests/unit/run_crossing.sh
+	tests/unit/run_core.sh
+
+bench:
+	tb/run_bench.sh
+
+# Testbench, coverage and mutants under the sign-off command
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+ci: model unit bench-signoff place check-floorplan early

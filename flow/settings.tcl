@@ -33,3 +33,27 @@ set line_scan_chains 2
 
 # Placement density target
 set place_density 0.70
+
+# Clock tree
+# Skew is bounded, since the tree builder otherwise spends it on timing.
+set clock_max_skew 0.10
+set clock_buffer sky130_fd_sc_hd__clkbuf_4
+set hold_margin 0.10
+
+# Limits
+# Repair keeps 10% in hand on slew and load, since sign-off's extraction
+# reads a few nets up to 6% slower than the router's estimates.
+set slew_margin 10
+set cap_margin 10
+
+# Routing
+set route_adjustments {met1 0.15 met2 0.15 met3 0.05 met4 0.05}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction
+set rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set physical_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}

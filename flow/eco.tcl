@@ -1,0 +1,80 @@
+# Timing ECO on the routed layout
+
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $::env(THREADS)
+source flow/scenes.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_modes
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Extract each scene with its corner's rules
+# The slow scenes take the kit's maximum rules and the fast ones its
+# minimum rules, both derived from the foundry's deck as sign-off takes
+# them. Each extraction is written as SPEF and read back for its scenes.
+proc extract_scenes {stem} {
+  foreach {rules corner} [list $::rules_max slow $::rules_min fast] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $stem.$corner.spef
+    foreach scene [concat $::scenes flow_slow] {
+      if {[string match *_$corner $scene]} {
+        read_spef -corner $scene $stem.$corner.spef
+      }
+    }
+  }
+}
+
+# Time the routed layout
+file mkdir $::env(REPORTS)
+extract_scenes $::env(OUTPUT)
+report_scene_slack $::env(REPORTS)/eco_slack_before.rpt
+set failing 0
+foreach scene $::scenes {
+  foreach delay {max min} {
+    incr failing [llength [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+  }
+}
+puts "eco: $failing failing endpoints on the routed layout"
+report_limit_violations
+incr failing [limit_violations]
+
+# Repair what still fails and route the changes
+# The repair extracts with the maximum rules alone, so hold at the fast
+# corner is read slightly optimistic there; the hold margin covers that
+# until the layout is extracted again at both corners below.
+if {$failing} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_max] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+    -route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt]
+  global_connect
+  extract_scenes $::env(OUTPUT)
+}
+
+# Check the route
+detailed_route -check_only -output_drc $::env(REPORTS)/eco_drc.rpt
+set violations [detailed_route_num_drvs]
+puts "eco: $violations router violations"
+check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+puts "eco: [check_wiring] wiring faults"
+puts "eco: routed [design_is_routed -verbose]"
+
+# Report timing on the extracted layout
+report_scene_slack $::env(REPORTS)/eco_slack.rpt
+report_clock_arrivals $::env(REPORTS)/eco_arrivals.rpt
+foreach scene $::scenes {
+  report_checks -scenes $scene -path_delay max -group_path_count 5 -format end > $::env(REPORTS)/eco_setup_$scene.rpt
+  report_checks -scenes $scene -path_delay min -group_path_count 5 -format end > $::env(REPORTS)/eco_hold_$scene.rpt
+}
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} > $::env(REPORTS)/eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/eco_electrical.rpt
+report_limit_violations
+report_design_area
+
+# Save the layout, a flat netlist without the physical cells, and SPEF
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+write_verilog -remove_cells $physical_cells $::env(OUTPUT).v
