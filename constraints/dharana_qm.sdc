@@ -1,9 +1,11 @@
 # dharana_qm constraints
 
 # Pick the mode
-# func and shift are the sign-off modes. Any other session (synthesis and
-# layout) runs the flow mode: functional clocks with test_mode and scan_en
-# left free, so that the shift paths get hold repair.
+# func and shift are the sign-off modes, and layout times both from the
+# clock tree on. A session that names no mode (synthesis, placement, and the
+# limit checks of the test nets in layout) gets the flow mode: functional
+# clocks with test_mode and scan_en left free, so that the shift paths and
+# the scan-enable nets are repaired before the tree.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
