@@ -199,4 +199,16 @@ bench-signoff:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: model unit bench-signoff place check-floorplan early
+ci: model unit bench-signoff flow-ci check-floorplan early
+
+# Full sign-off from a clean build: the layout to GDS, the sign-off command,
+# and the project's own scripts for what the command does not measure
+.PHONY: signoff xcheck
+xcheck:
+	tools/poppy_xcheck.sh
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	$(MAKE) check-floorplan outline scan-sim xcheck
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
