@@ -212,3 +212,9 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) check-floorplan outline scan-sim xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Small picture of the routed layout for runs/ and the README
+.PHONY: routed-picture
+routed-picture: $(FINAL)/$(TOP).def flow/picture.tcl
+	DEF=$< IMAGE=$(BUILD)/$(TOP)_routed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $(BUILD)/$(TOP)_routed_full.png -resize 720x -colors 64 runs/$(TOP)_routed.png

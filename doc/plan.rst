@@ -418,6 +418,18 @@ pins hang on the register tree, so that a macro and the registers that it
 talks to see one latency. Skew at port registers is held to 2% of the
 period. ``clk_line`` has a small local tree at the west edge.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 49475be; from there on an RTL change needs a
+reason from a report, a review or a failing test. The outline is fixed at
+3,740 by 1,870 um (6.994 mm2, aspect 2.0), with a core of 3,728.8 by
+1,857.8 um (6.927 mm2). After scan insertion the cells take 0.686 mm2 and the
+macros 3.130 mm2, which is 55.1% of the core (56.0% with the taps), as the
+outline report of the flow measures it. Routed, with the clock trees, repair
+buffers and antenna diodes, the design fills 57.2% of the core (58.1% with
+the taps).
+
 Verification
 ------------
 

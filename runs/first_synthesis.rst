@@ -37,10 +37,10 @@ late kit update bans left out), once with ``CIRCUITS`` at 512 and then at
 
 Scan adds 6.26 um2 to each register (``sdfrtp_1`` against ``dfrtp_1``,
 ``sdfxtp_1`` against ``dfxtp_1``). The outline is set by the two macro rows at
-3,740 by 1,870 um, and its core is 3,729.0 by 1,859.1 um (6.933 mm2). 512
+3,740 by 1,870 um, and its core is 3,728.8 by 1,857.8 um (6.927 mm2). 512
 circuits, whose count is nearest the planned 85,000 cells, would need a core
 of 7.33 mm2, over the 7.0 mm2 ceiling. 368 circuits need 6.98 mm2 of core and
-a die of 7.04 mm2. At 352 the placed area of 3.814 mm2 is 55.0% of the core,
+a die of 7.04 mm2. At 352 the placed area of 3.814 mm2 is 55.1% of the core,
 with the die at 6.99 mm2; a few more circuits would still fit by the
 estimate, and 352 was kept because it fills the last counter group of 16. The planned size
 is therefore corrected to about 60,500 cells.
