@@ -81,8 +81,9 @@ the resets pass straight from their pins to the registers.
 Hand-off views
 --------------
 
-The Makefile builds the views that chip integration needs from the final
-layout: GDS, LEF, Liberty at the slow, typical and fast corners, the netlist,
-SPEF and the SDC of both modes. The SRAMs inside the block have a typical
-Liberty view only, so the block's timing at the slow and fast corners rests
-on that view with a 10% derate and is an estimate.
+``make gds`` builds, in build/flow/final, the GDS, the routed DEF, the
+netlist and the SPEF at the slow and fast corners; the SDC of both modes is
+constraints/dharana_qm.sdc, with ``SIGNOFF_MODE`` set to ``func`` or
+``shift``. The SRAMs inside the block have a typical Liberty view only, so the
+block's timing at the slow and fast corners rests on that view with a 10%
+derate and is an estimate.

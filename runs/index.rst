@@ -28,3 +28,33 @@ Each run has a record of its own in this folder.
      - 
      - 0.807 / 0.609
      - first_synthesis.rst
+   * - placement on the planned floorplan
+     - 49475be
+     - detailed placement
+     - +0.57
+     - 0
+     - 
+     - 
+     - 
+     - 0.791
+     - placement.rst
+   * - first whole sign-off
+     - a3ba3bd
+     - GDS, sign-off
+     - +0.956
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 0.827
+     - signoff_first.rst
+   * - whole sign-off, SIGNOFF PASS
+     - 699022a
+     - GDS, sign-off
+     - +0.638
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 0.832
+     - signoff_final.rst

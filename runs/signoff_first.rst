@@ -1,9 +1,10 @@
 First whole sign-off
 ====================
 
-The first routed layout (RTL of commit 49475be, flow of commit 7da546b, with
-the layout stages before the flow's third timing mode) was run through the
-whole sign-off command. 27 checks passed, among them DRC, LVS, routing,
+The first routed layout (checkout at commit a3ba3bd, RTL as frozen later at
+49475be, with the clock-tree and routing stages still uncommitted and
+without the third timing mode that commit 6bf1a93 brought) was run through
+the whole sign-off command. 27 checks passed, among them DRC, LVS, routing,
 antenna, slack in both modes at the three corners, clocks, crossings,
 equivalence, gate-level simulation, power and IR drop. Two failed:
 
