@@ -81,9 +81,15 @@ the resets pass straight from their pins to the registers.
 Hand-off views
 --------------
 
-``make gds`` builds, in build/flow/final, the GDS, the routed DEF, the
-netlist and the SPEF at the slow and fast corners; the SDC of both modes is
-constraints/dharana_qm.sdc, with ``SIGNOFF_MODE`` set to ``func`` or
-``shift``. The SRAMs inside the block have a typical Liberty view only, so the
-block's timing at the slow and fast corners rests on that view with a 10%
-derate and is an estimate.
+``make handoff`` writes the views into build/flow/handoff: an abstract LEF
+with every met5 strap as a supply pin and the die obstructed on every layer,
+Liberty timing models of the func mode at the slow, typical and fast corners
+(each written in a session of its own, from the SDC without its driving
+cells), the GDS, the netlist, the SPEF of each corner and the SDC. The SDC
+reads ``SIGNOFF_MODE`` (``func`` or ``shift``) and sources the sign-off
+command's helper for the mean clock arrival. ``make check-handoff`` loads
+every view and compares their pins. The timing models leave out the
+exceptions that name a ``-to`` or ``-through`` point, so the crossing bounds
+are not in them. The SRAMs inside the block have a typical Liberty view
+only, so the block's timing at the slow and fast corners rests on that view
+with a 10% derate and is an estimate.
