@@ -77,7 +77,16 @@ hand on every slew and load; hold improved. The SRAM paths rest on the
 macro's typical view with a 10% derate, and the SRAM power on the 6 mW of the
 specification, so those figures are estimates.
 
-Not covered by this run and checked by the project's own scripts: the scan
-shift through all sixteen chains (``make scan-sim``), the four-state check
-that no control output is unknown after reset (``make xcheck``), and the
-outline report (``make outline``). The kit-update ECO has not been started.
+The project's own scripts cover what the command does not measure, and
+were run on the same build: the scan shift passed on all sixteen chains
+(``make scan-sim``: 883 flops in each of the two ``clk_line`` chains, 732 or
+733 in each of the fourteen ``clk_core`` chains), the four-state check found
+no control output unknown after reset (``make xcheck``), and the outline
+report gave 55.1% after scan (``make outline``). The kit-update ECO has not
+been started.
+
+::
+
+    scan: chain 0 (883 flops) PASS, 256 bits out as shifted in
+    scan: chain 15 (733 flops) PASS, 406 bits out as shifted in
+    PASS: four-state check of the control outputs
