@@ -414,9 +414,20 @@ Clock trees
 -----------
 
 ``clk_core`` is a balanced tree from the south centre. The macros' clock
-pins hang on the register tree, so that a macro and the registers that it
-talks to see one latency. Skew at port registers is held to 2% of the
-period. ``clk_line`` has a small local tree at the west edge.
+pins stay on the register tree while it is built, so that the builder
+balances them with the registers and a macro sees the latency of the
+registers that it talks to. Taking them off and hanging them on the nearest
+leaves afterwards was tried and rejected: the port-1 pins at the ends of the
+channel lie up to 850 um from any register and came 0.9 ns late. Every gated
+branch behind a clock gate has a tree of its own, balanced with the rest,
+and the builder's skew is bounded so that it does not spend skew on timing.
+Skew at port registers is held to 2% of the period. ``clk_line`` has a small
+local tree at the west edge.
+
+In the signed-off layout the core tree has a latency of 3.49 ns at the slow
+corner, the port registers sit within 121 ps of the mean arrival, the SRAM
+clock pins between 270 ps early and 33 ps late, and the clock slew at the
+typical corner is at most 114 ps; ``clk_line`` has a latency of 1.51 ns.
 
 RTL freeze
 ----------
