@@ -1,0 +1,92 @@
+name = "dharana_qm-eco"
+include = "signoff/dharana_qm.limits.toml"
+design = "design.json"
+patience = 4
+
+# the ECO changes no logic, so the frozen synthesis stands
+[files]
+synth = "build/flow/synth/dharana_qm.v"
+def = "build/eco/final/dharana_qm.def"
+gds = "build/eco/final/dharana_qm.gds"
+
+# updated kit: banned cells marked dont_use, met1 to met4 capacitance raised 12%
+[[corner]]
+name = "ss_100C_1v60"
+role = "slow"
+lib = "build/eco/kit/sky130_fd_sc_hd__ss_100C_1v60.lib"
+rcx = "build/eco/kit/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+role = "typical"
+lib = "build/eco/kit/sky130_fd_sc_hd__tt_025C_1v80.lib"
+rcx = "build/eco/kit/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+role = "fast"
+lib = "build/eco/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
+
+[frozen]
+start = "build/flow/final/dharana_qm.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the frozen layout meets every target on the updated kit and holds no banned cell, so the ECO repairs nothing and keeps the signed-off netlist, tree and placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dharana_qm.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dharana_qm.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# scan ports in functional mode, held to the north edge's budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, the end of its tables, which no cell drives; the SDC holds them to 0.5 ns"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_line_sync.stage1_q", "u_core_reset_line_sync.stage2_q", "u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "the core reset pin, released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_line_n"]
+to = ["u_cell_in.u_ready_reset_sync.stage1_q", "u_cell_in.u_ready_reset_sync.stage2_q", "u_cell_in.u_line_reset_sync.stage1_q"]
+reason = "the line reset pin: a reset synchronizer for the port's ready flop, and a two-flop synchronizer that turns it into the synchronous clear of the framing logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_fifo.read_gray_q", "u_cdc_fifo.write_gray_q", "u_state_mem.running"]
+reason = "Gray-coded cell pointers of the crossing in each direction, and the core's ready level into the line domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_fifo.cell_words", "u_cdc_fifo.cell_circuits"]
+reason = "whole cells held in the crossing's buffer; the core reads a cell only once the synchronized write pointer shows it committed, and the line side rewrites it only once the synchronized read pointer shows it read"
+
+# scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement; in functional mode scan_en and test_mode are 0"
