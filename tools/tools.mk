@@ -10,3 +10,6 @@ LAYOUT = $(LAYOUT_TOOL) -exit
 
 # Equivalence checker, run by its own wrapper
 EQUIVALENCE ?= tools/eqcheck.sh
+
+# Four-state check of the control outputs after reset
+XCHECK ?= tools/poppy_xcheck.sh
