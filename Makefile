@@ -130,7 +130,7 @@ $(BUILD)/$(TOP)_placed.png: $(PLACED_DEF) flow/picture.tcl
 # Final views from the routed layout
 FINAL := $(BUILD)/final
 FINAL_STAGE := $(BUILD)/layout/11_eco
-.PHONY: final gds eqcheck scan-sim check-flow flow-ci outline
+.PHONY: final gds equivalence scan-sim check-flow flow-ci outline
 final: $(FINAL)/$(TOP).def
 $(FINAL)/$(TOP).def: $(call layout_db,11_eco)
 	@mkdir -p $(FINAL)
@@ -152,8 +152,8 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds.py $(SRAM_LEF)
 	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" 2>&1 | tee $(LOGS)/gds.log
 
 # Equivalence of the routed netlist with the RTL
-eqcheck: $(FINAL)/$(TOP).v
-	TOP=$(TOP) NETLIST=$< STAGES=$(BUILD)/synth/stages WORK=$(BUILD)/eqcheck $(EQUIVALENCE) 2>&1 | tee $(LOGS)/eqcheck.log
+equivalence: $(FINAL)/$(TOP).v
+	TOP=$(TOP) NETLIST=$< STAGES=$(BUILD)/synth/stages WORK=$(BUILD)/equivalence $(EQUIVALENCE) 2>&1 | tee $(LOGS)/equivalence.log
 
 # Scan shift through every chain of the routed netlist
 scan-sim: $(FINAL)/$(TOP).v
@@ -164,7 +164,7 @@ scan-sim: $(FINAL)/$(TOP).v
 check-flow: $(FINAL)/$(TOP).def
 	INPUT=$(FINAL_STAGE).odb SPEF_STEM=$(FINAL_STAGE) REPORTS=$(BUILD)/reports \
 	  $(LAYOUT) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow.log
-flow-ci: check-flow eqcheck
+flow-ci: check-flow equivalence
 
 # Outline and utilization after scan, after placement and routed
 outline: $(call layout_db,5_stitch) $(call layout_db,7_place)
@@ -294,7 +294,7 @@ ci: model unit bench-signoff flow-ci check-floorplan early
 # and the project's own scripts for what the command does not measure
 .PHONY: signoff xcheck
 xcheck:
-	tools/poppy_xcheck.sh
+	$(XCHECK)
 
 signoff:
 	rm -rf $(BUILD)
