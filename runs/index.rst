@@ -58,3 +58,13 @@ Each run has a record of its own in this folder.
      - 0
      - 0.832
      - signoff_final.rst
+   * - kit-update ECO, SIGNOFF OPEN (frozen check, tool)
+     - ba126bf
+     - ECO on the routed database, sign-off
+     - +0.495
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 0.832
+     - eco_kit_update.rst
