@@ -1,8 +1,9 @@
 # dharana-qm: the specification's targets for the frozen design
 kind = "block"
 kit = "sky130hd"
-# planned size 85,000 cells; the ceiling is twice that, since synthesis settings alone move the count by half
-cells = 170000
+# size corrected after trial synthesis to 352 circuits and about 60,600 cells; the ceiling is twice that,
+# since synthesis settings alone move the count by half
+cells = 122000
 
 [timing]
 # longest bound on a clock-domain crossing or an asynchronous input: one core period
@@ -79,9 +80,20 @@ top_supply_layer = "met5"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 
 # outline within 7 mm2, about twice as wide as tall
+# outline fixed at RTL freeze from 55% placed utilization: 3,740 by 1,870 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6993800
+
+[[goal]]
+figure = "die_width_um"
+min = 3740
+max = 3740
+
+[[goal]]
+figure = "die_height_um"
+min = 1870
+max = 1870
 
 [[goal]]
 figure = "die_aspect"
