@@ -172,94 +172,8 @@ outline: $(call layout_db,5_stitch) $(call layout_db,7_place)
 	  if [ -f $(BUILD)/layout/$$stage.odb ]; then INPUT=$(BUILD)/layout/$$stage.odb $(LAYOUT) flow/report_outline.tcl | grep '^outline:'; fi; \
 	done
 
-# Hand-off views of the block
-# The abstract and each corner's timing model come from the routed layout,
-# one session apiece. The flow extracts no typical corner, so the typical
-# session extracts it with the kit's nominal rules.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-LIB_TYPICAL ?= $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-RULES_NOMINAL ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-MODEL_SDC := $(BUILD)/views/$(TOP)_model.sdc
-corner_lib_ss_100C_1v60 := $(LIB_SLOW)
-corner_lib_tt_025C_1v80 := $(LIB_TYPICAL)
-corner_lib_ff_n40C_1v95 := $(LIB_FAST)
-corner_spef_ss_100C_1v60 := $(FINAL)/$(TOP).slow.spef
-corner_spef_tt_025C_1v80 := $(HANDOFF)/$(TOP).typical.spef
-corner_spef_ff_n40C_1v95 := $(FINAL)/$(TOP).fast.spef
-corner_rules_tt_025C_1v80 := $(RULES_NOMINAL)
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(TOP),.gds .v .slow.spef .fast.spef .sdc)
-
-.PHONY: handoff check-handoff
-handoff: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_COPIES)
-
-$(STAMPS)/handoff.sha: $(FINAL)/$(TOP).def FORCE
-	$(call stamp,$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).slow.spef $(FINAL)/$(TOP).fast.spef flow/handoff.tcl \
-	  $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(SRAM_LIB),$(HANDOFF_CORNERS) $(RULES_NOMINAL))
-
-# Drop the input drivers from the models' SDC
-$(MODEL_SDC): $(SDC)
-	@mkdir -p $(dir $@)
-	sed '/^set_driving_cell /d' $< > $@
-
-$(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.sha
-	@mkdir -p $(dir $@) $(LOGS)
-	INPUT=$(FINAL)/$(TOP).odb ABSTRACT=$@ bash -c 'time $(LAYOUT) flow/handoff.tcl' 2>&1 | tee $(LOGS)/handoff_lef.log
-
-$(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff.sha | $(MODEL_SDC)
-	@mkdir -p $(dir $@) $(LOGS)
-	INPUT=$(FINAL)/$(TOP).odb CORNER=$* CORNER_LIB=$(corner_lib_$*) SPEF=$(corner_spef_$*) \
-	  $(if $(corner_rules_$*),RULES=$(corner_rules_$*)) MODEL_SDC=$(MODEL_SDC) LIBERTY=$@ \
-	  bash -c 'time $(LAYOUT) flow/handoff.tcl' 2>&1 | tee $(LOGS)/handoff_$*.log
-$(HANDOFF)/$(TOP).typical.spef: $(HANDOFF)/$(TOP)_tt_025C_1v80.lib ;
-
-# Copy the signed-off views beside them
-$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).slow.spef $(HANDOFF)/$(TOP).fast.spef: $(HANDOFF)/%: $(FINAL)/%
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(HANDOFF)/$(TOP).sdc: $(SDC)
-	@mkdir -p $(dir $@)
-	sed '1a # Set SIGNOFF_MODE to func or shift before reading this file; without it the flow mode is read.' $< > $@
-
-# Views load in the open timer
-check-handoff: handoff
-	HANDOFF=$(HANDOFF) LIBERTY_FILES="$(HANDOFF_LIBS)" openroad -no_init -no_splash -exit flow/check_views.tcl 2>&1 | tee $(LOGS)/check_handoff.log
-
-# Late kit update as an ECO on the frozen layout
-# The update is derived from the installed kit into the build, and the ECO
-# reads the frozen routed database without rebuilding it.
-ECO := build/eco
-ECO_KIT := $(ECO)/kit
-ECO_FINAL := $(ECO)/final
-ECO_LIB_SLOW := $(ECO_KIT)/$(notdir $(LIB_SLOW))
-ECO_LIB_FAST := $(ECO_KIT)/$(notdir $(LIB_FAST))
-ECO_KIT_SOURCES := $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(PLATFORM_DIR)/setRC.tcl \
-  $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
-
-.PHONY: eco-kit eco
-eco-kit: $(ECO_KIT)/banned.txt
-$(ECO)/stamps/kit.sha: FORCE
-	$(call stamp,eco/derive_kit.py $(ECO_KIT_SOURCES))
-$(ECO_KIT)/banned.txt: $(ECO)/stamps/kit.sha
-	python3 eco/derive_kit.py --pdk-root $(PDK_ROOT) --platform $(PLATFORM_DIR) --out $(ECO_KIT)
-
-eco: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds
-$(ECO)/stamps/eco.sha: $(ECO_KIT)/banned.txt FORCE
-	$(call stamp,$(FINAL_STAGE).odb $(ECO_KIT)/banned.txt $(ECO_LIB_SLOW) $(ECO_LIB_FAST) flow/eco_kit.tcl \
-	  flow/settings.tcl flow/scenes.tcl flow/reports.tcl $(SDC) $(SRAM_LIB),$(DONT_USE))
-$(ECO_FINAL)/$(TOP).def: $(ECO)/stamps/eco.sha
-	@mkdir -p $(ECO_FINAL) $(ECO)/logs
-	INPUT=$(FINAL_STAGE).odb KIT=$(ECO_KIT) LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \
-	  OUTPUT=$(ECO_FINAL)/$(TOP) REPORTS=$(ECO)/reports bash -c 'time $(LAYOUT) flow/eco_kit.tcl' 2>&1 | tee $(ECO)/logs/eco_kit.log
-$(ECO_FINAL)/$(TOP).v: $(ECO_FINAL)/$(TOP).def ;
-$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
-	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(TECH_LEF) $(CELL_LEF) $(abspath $(SRAM_LEF))" \
-	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" 2>&1 | tee $(ECO)/logs/gds.log
+include flow/handoff.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -303,18 +217,6 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) eco eco-frozen
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS)
-
-# The ECO's layout against the frozen one
-# The sign-off's frozen check refuses a start equal to the final layout, which
-# is what an ECO that needs no repair gives; this comparison stands in then.
-.PHONY: eco-frozen
-eco-frozen: $(ECO_FINAL)/$(TOP).def $(FINAL)/$(TOP).def
-	@if cmp -s $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).def; then \
-	  echo "eco-frozen: PASS, the ECO layout is the frozen layout unchanged"; \
-	else \
-	  echo "eco-frozen: FAIL, the ECO layout differs from the frozen one; the sign-off's frozen check judges it"; \
-	  exit 1; \
-	fi
 
 # Small picture of the routed layout for runs/ and the README
 .PHONY: routed-picture

@@ -2,10 +2,14 @@ include = "signoff/dharana_qm.limits.toml"
 design = "design.json"
 patience = 4
 
+# build folders, set by -D for a second build
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/dharana_qm.v"
-def = "build/flow/final/dharana_qm.def"
-gds = "build/flow/final/dharana_qm.gds"
+synth = "$build/synth/dharana_qm.v"
+def = "$build/final/dharana_qm.def"
+gds = "$build/final/dharana_qm.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +34,7 @@ reason = "the SRAM view limits these pins to 0.04 ns, the end of its tables, whi
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # clock-domain crossings and asynchronous inputs

@@ -3,33 +3,38 @@ include = "signoff/dharana_qm.limits.toml"
 design = "design.json"
 patience = 4
 
+# build folders, set by -D for a second build
+[vars]
+build = "build/flow"
+eco = "build/eco"
+
 # the ECO changes no logic, so the frozen synthesis stands
 [files]
-synth = "build/flow/synth/dharana_qm.v"
-def = "build/eco/final/dharana_qm.def"
-gds = "build/eco/final/dharana_qm.gds"
+synth = "$build/synth/dharana_qm.v"
+def = "$eco/final/dharana_qm.def"
+gds = "$eco/final/dharana_qm.gds"
 
 # updated kit: banned cells marked dont_use, met1 to met4 capacitance raised 12%
 [[corner]]
 name = "ss_100C_1v60"
 role = "slow"
-lib = "build/eco/kit/sky130_fd_sc_hd__ss_100C_1v60.lib"
-rcx = "build/eco/kit/rules.openrcx.sky130A.max.calibre"
+lib = "$eco/kit/sky130_fd_sc_hd__ss_100C_1v60.lib"
+rcx = "$eco/kit/rules.openrcx.sky130A.max.calibre"
 
 [[corner]]
 name = "tt_025C_1v80"
 role = "typical"
-lib = "build/eco/kit/sky130_fd_sc_hd__tt_025C_1v80.lib"
-rcx = "build/eco/kit/rules.openrcx.sky130A.nom.calibre"
+lib = "$eco/kit/sky130_fd_sc_hd__tt_025C_1v80.lib"
+rcx = "$eco/kit/rules.openrcx.sky130A.nom.calibre"
 
 [[corner]]
 name = "ff_n40C_1v95"
 role = "fast"
-lib = "build/eco/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib"
-rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
+lib = "$eco/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
 
 [frozen]
-start = "build/flow/final/dharana_qm.def"
+start = "$build/final/dharana_qm.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the frozen layout meets every target on the updated kit and holds no banned cell, so the ECO repairs nothing and keeps the signed-off netlist, tree and placement"
 
@@ -56,7 +61,7 @@ reason = "the SRAM view limits these pins to 0.04 ns, the end of its tables, whi
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # clock-domain crossings and asynchronous inputs
