@@ -19,26 +19,23 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+LIB_TYPICAL := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+SRAM_KIT_LIB := $(KIT_SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LIB := $(BUILD)/views/$(SRAM)_ss_100C_1v60.lib
+SRAM_LIB_TYPICAL := $(BUILD)/views/$(SRAM)_tt_025C_1v80.lib
+SRAM_LIB_FAST := $(BUILD)/views/$(SRAM)_ff_n40C_1v95.lib
 SRAM_LEF := $(BUILD)/views/$(SRAM).lef
 
 # Design sources
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(TOP).sdc
 
-# Cells kept out of the design: probe and low-power cells, enable flops
-# (whose scan twins are slow), and the cells that the late kit update bans
+# Cells kept out of the design: probe and low-power cells, and the enable
+# flops, whose scan twins are slow
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
-  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* \
-  sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_* \
-  sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_* \
-  sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a211oi_1 sky130_fd_sc_hd__a221oi_1 sky130_fd_sc_hd__a222oi_1 \
-  sky130_fd_sc_hd__a22oi_1 sky130_fd_sc_hd__a2bb2oi_1 sky130_fd_sc_hd__a311oi_1 sky130_fd_sc_hd__a31oi_1 \
-  sky130_fd_sc_hd__a32oi_1 sky130_fd_sc_hd__a41oi_1 sky130_fd_sc_hd__o2111ai_1 sky130_fd_sc_hd__o211ai_1 \
-  sky130_fd_sc_hd__o221ai_1 sky130_fd_sc_hd__o22ai_1 sky130_fd_sc_hd__o2bb2ai_1 sky130_fd_sc_hd__o311ai_0 \
-  sky130_fd_sc_hd__o31ai_1 sky130_fd_sc_hd__o32ai_1 sky130_fd_sc_hd__o41ai_1
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
 
-export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SRAM_LIB SRAM_LEF SDC DONT_USE RTL_FILES
+export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SRAM_LIB SRAM_LIB_FAST SRAM_LEF SDC DONT_USE RTL_FILES
 
 # Stage outputs
 NETLIST := $(BUILD)/synth/$(TOP).v
@@ -62,13 +59,19 @@ define stamp
 endef
 
 # SRAM views without the pin slew limit and with antenna gate area
-views: $(SRAM_LIB) $(SRAM_LEF)
+# The kit has a typical Liberty view only. The slow and fast views are
+# scaled from it by the kit cells' own delay ratios at those corners.
+SRAM_VIEWS := $(SRAM_LIB) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST) $(SRAM_LEF)
+views: $(SRAM_VIEWS)
 $(STAMPS)/views.sha: FORCE
-	$(call stamp,flow/sram_views.py $(KIT_SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT_SRAM_DIR)/lef/$(SRAM).lef)
-$(SRAM_LIB) $(SRAM_LEF) &: $(STAMPS)/views.sha
+	$(call stamp,flow/sram_views.py $(SRAM_KIT_LIB) $(KIT_SRAM_DIR)/lef/$(SRAM).lef $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST))
+$(SRAM_VIEWS) &: $(STAMPS)/views.sha
 	@mkdir -p $(dir $@)
-	python3 flow/sram_views.py --lib $(KIT_SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_LIB) \
-	  --lef $(KIT_SRAM_DIR)/lef/$(SRAM).lef $(SRAM_LEF)
+	python3 flow/sram_views.py --lib $(SRAM_KIT_LIB) $(SRAM_LIB_TYPICAL) --lef $(KIT_SRAM_DIR)/lef/$(SRAM).lef $(SRAM_LEF)
+	python3 flow/sram_views.py --lib $(SRAM_KIT_LIB) $(SRAM_LIB) --corner ss_100C_1v60 \
+	  --kit-typical $(LIB_TYPICAL) --kit-corner $(LIB_SLOW) --pick max
+	python3 flow/sram_views.py --lib $(SRAM_KIT_LIB) $(SRAM_LIB_FAST) --corner ff_n40C_1v95 \
+	  --kit-typical $(LIB_TYPICAL) --kit-corner $(LIB_FAST) --pick min
 
 # Synthesis
 synth: $(NETLIST)
@@ -88,7 +91,7 @@ previous_stage = $(if $(filter 1_%,$(1)),,$(word $(shell echo $$(( $(firstword $
 define layout_stage
 $(1): $(call layout_db,$(1))
 $(STAMPS)/$(1).sha: $(if $(filter 1_floorplan,$(1)),$(NETLIST),$(call layout_db,$(call previous_stage,$(1)))) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/$(2).tcl flow/settings.tcl $(SDC) $(SRAM_LIB) $(SRAM_LEF))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/$(2).tcl flow/settings.tcl $(SDC) $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF))
 $(call layout_db,$(1)): $(STAMPS)/$(1).sha
 	@mkdir -p $$(dir $$@) $(LOGS)
 	@echo "layout: stage $(1)"

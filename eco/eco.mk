@@ -20,7 +20,7 @@ $(ECO_KIT)/banned.txt: $(ECO)/stamps/kit.sha
 eco: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds
 $(ECO)/stamps/eco.sha: $(ECO_KIT)/banned.txt FORCE
 	$(call stamp,$(FINAL_STAGE).odb $(ECO_KIT)/banned.txt $(ECO_LIB_SLOW) $(ECO_LIB_FAST) flow/eco_kit.tcl \
-	  flow/settings.tcl flow/scenes.tcl flow/reports.tcl $(SDC) $(SRAM_LIB),$(DONT_USE))
+	  flow/settings.tcl flow/scenes.tcl flow/reports.tcl $(SDC) $(SRAM_LIB) $(SRAM_LIB_FAST),$(DONT_USE))
 $(ECO_FINAL)/$(TOP).def: $(ECO)/stamps/eco.sha
 	@mkdir -p $(ECO_FINAL) $(ECO)/logs
 	INPUT=$(FINAL_STAGE).odb KIT=$(ECO_KIT) LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \

@@ -2,13 +2,13 @@
 
 set_thread_count $::env(THREADS)
 
-# Read one corner's cells and the SRAM view
+# Read one corner's cells and SRAM view
 # Every timing view is written in a session of its own with one corner
 # loaded. With several corners loaded, the fast view takes the slow
 # corner's clock-to-output and hides hold misses at the top.
 if {[info exists ::env(CORNER)]} {
   read_liberty $::env(CORNER_LIB)
-  read_liberty $::env(SRAM_LIB)
+  read_liberty $::env(CORNER_SRAM_LIB)
 }
 read_db $::env(INPUT)
 

@@ -1,11 +1,10 @@
 # Timing scenes
 
-# Read both corners' cell libraries and the SRAM view
-# The SRAM has a typical view only, so each corner takes that one, and the
-# SDC derates it twice as much as the cells.
+# Read both corners' cell libraries and SRAM views
 read_liberty $::env(LIB_SLOW)
 read_liberty $::env(LIB_FAST)
 read_liberty $::env(SRAM_LIB)
+read_liberty $::env(SRAM_LIB_FAST)
 
 # Read the sign-off modes and give each a slow and a fast scene
 # From the clock tree on, the layout is timed as sign-off times it: func
@@ -35,7 +34,7 @@ proc read_modes {} {
   set ::scenes {}
   foreach mode {func shift} {
     define_scene ${mode}_slow -mode $mode -liberty [list $::env(LIB_SLOW) $::env(SRAM_LIB)]
-    define_scene ${mode}_fast -mode $mode -liberty [list $::env(LIB_FAST) $::env(SRAM_LIB)]
+    define_scene ${mode}_fast -mode $mode -liberty [list $::env(LIB_FAST) $::env(SRAM_LIB_FAST)]
     lappend ::scenes ${mode}_slow ${mode}_fast
   }
   define_scene flow_slow -mode flow -liberty [list $::env(LIB_SLOW) $::env(SRAM_LIB)]

@@ -35,6 +35,8 @@ reason = "the SRAM view limits these pins to 0.04 ns, the end of its tables, whi
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# the slow and fast views are scaled from the kit's typical one by flow/sram_views.py
+lib = { slow = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_tt_025C_1v80.lib", fast = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # clock-domain crossings and asynchronous inputs
