@@ -169,6 +169,12 @@ check-flow: $(FINAL)/$(TOP).def
 	  $(LAYOUT) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow.log
 flow-ci: check-flow equivalence
 
+# Worst paths from and into the SRAMs at the slow and fast corners
+.PHONY: sram-paths
+sram-paths: $(FINAL)/$(TOP).def
+	INPUT=$(FINAL)/$(TOP).odb SPEF_STEM=$(FINAL)/$(TOP) REPORTS=$(BUILD)/reports \
+	  $(LAYOUT) flow/report_sram.tcl 2>&1 | tee $(LOGS)/sram_paths.log
+
 # Outline and utilization after scan, after placement and routed
 outline: $(call layout_db,5_stitch) $(call layout_db,7_place)
 	@for stage in 5_stitch 7_place 11_eco; do \
