@@ -1,60 +1,172 @@
 # Hand-off views
 
-# The abstract and each corner's timing model come from the routed layout,
-# one session apiece. The flow extracts no typical corner, so the typical
-# session extracts it with the kit's nominal rules.
-HANDOFF := $(BUILD)/handoff
+# Two sets of views are built from routed layouts: eco, from the kit-update
+# ECO, which is what goes to the chip, and frozen, from the signed-off
+# frozen layout. Each set holds the GDS, the abstract, a timing model per
+# corner, the netlist, the SPEF per corner and the SDC per mode. The ECO
+# set is timed on the updated kit's cell libraries and extracted with its
+# rules; the SRAM views are the same in both.
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-RULES_NOMINAL ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-MODEL_SDC := $(BUILD)/views/$(TOP)_model.sdc
-corner_lib_ss_100C_1v60 := $(LIB_SLOW)
-corner_lib_tt_025C_1v80 := $(LIB_TYPICAL)
-corner_lib_ff_n40C_1v95 := $(LIB_FAST)
+HANDOFF_MODES := func shift
+HANDOFF_SETS := eco frozen
+ECO ?= build/eco
+MODEL_SDC := $(HANDOFF)/$(TOP)_model.sdc
+STATIC_TIMER ?= sta -no_init -no_splash -exit
+OPEN_LAYOUT ?= openroad -no_init -no_splash -exit
+
+# Inputs of each set
+frozen_layout := $(FINAL)
+frozen_kit := $(KIT_LIB_DIR)
+frozen_rules := $(PDK_ROOT)/sky130A/libs.tech/openlane
+frozen_ready := $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+eco_layout := $(ECO)/final
+eco_kit := $(ECO)/kit
+eco_rules := $(ECO)/kit
+eco_ready := $(ECO)/kit/banned.txt $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).gds
+
+# Corners
+# Slow is extracted with the maximum rules, fast with the minimum and
+# typical with the nominal ones.
 corner_sram_ss_100C_1v60 := $(SRAM_LIB)
 corner_sram_tt_025C_1v80 := $(SRAM_LIB_TYPICAL)
 corner_sram_ff_n40C_1v95 := $(SRAM_LIB_FAST)
-corner_spef_ss_100C_1v60 := $(FINAL)/$(TOP).slow.spef
-corner_spef_tt_025C_1v80 := $(HANDOFF)/$(TOP).typical.spef
-corner_spef_ff_n40C_1v95 := $(FINAL)/$(TOP).fast.spef
-corner_rules_tt_025C_1v80 := $(RULES_NOMINAL)
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(TOP),.gds .v .slow.spef .fast.spef .sdc)
+corner_spef_ss_100C_1v60 := slow
+corner_spef_ff_n40C_1v95 := fast
+corner_rc_ss_100C_1v60 := max
+corner_rc_tt_025C_1v80 := nom
+corner_rc_ff_n40C_1v95 := min
+corner_cells = $($(1)_kit)/sky130_fd_sc_hd__$(2).lib
+corner_rules = $($(1)_rules)/rules.openrcx.sky130A.$(corner_rc_$(2)).calibre
 
-.PHONY: handoff check-handoff
-handoff: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_COPIES)
+view_files = $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v _insertion.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+view_scenes = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call corner_cells,$(1),$(corner)) \
+  $(corner_sram_$(corner)) $(HANDOFF)/$(1)/$(TOP)_$(corner).spef)
 
-$(STAMPS)/handoff.sha: $(FINAL)/$(TOP).def FORCE
-	$(call stamp,$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).slow.spef $(FINAL)/$(TOP).fast.spef flow/handoff.tcl \
-	  $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(SRAM_LIB) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST),$(HANDOFF_CORNERS) $(RULES_NOMINAL))
+.PHONY: handoff check-handoff handoff-trial $(foreach set,$(HANDOFF_SETS),handoff-$(set) check-handoff-$(set) trial-$(set))
+handoff: $(foreach set,$(HANDOFF_SETS),handoff-$(set))
+check-handoff: $(foreach set,$(HANDOFF_SETS),check-handoff-$(set))
+handoff-trial: $(foreach set,$(HANDOFF_SETS),trial-$(set))
 
 # Drop the input drivers from the models' SDC
 $(MODEL_SDC): $(SDC)
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell /d' $< > $@
 
-$(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.sha
-	@mkdir -p $(dir $@) $(LOGS)
-	INPUT=$(FINAL)/$(TOP).odb ABSTRACT=$@ bash -c 'time $(LAYOUT) flow/handoff.tcl' 2>&1 | tee $(LOGS)/handoff_lef.log
+# Timing model of one corner
+# The flow extracts no typical corner, so that session extracts it with the
+# set's nominal rules and writes its SPEF.
+define model_recipe
+	@mkdir -p $(dir $@) $(HANDOFF)/logs $(HANDOFF)/work/$(1)
+	INPUT=$($(1)_layout)/$(TOP).odb CORNER=$* CORNER_LIB=$(call corner_cells,$(1),$*) CORNER_SRAM_LIB=$(corner_sram_$*) \
+	  SPEF=$(HANDOFF)/$(1)/$(TOP)_$*.spef $(2) MODEL_SDC=$(MODEL_SDC) LIBERTY=$@ INSERTION=$(HANDOFF)/work/$(1)/$*.insertion \
+	  bash -c 'time $(LAYOUT) flow/handoff.tcl' 2>&1 | tee $(HANDOFF)/logs/$(1)_$*.log
+endef
 
-$(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff.sha | $(MODEL_SDC)
-	@mkdir -p $(dir $@) $(LOGS)
-	INPUT=$(FINAL)/$(TOP).odb CORNER=$* CORNER_LIB=$(corner_lib_$*) CORNER_SRAM_LIB=$(corner_sram_$*) SPEF=$(corner_spef_$*) \
-	  $(if $(corner_rules_$*),RULES=$(corner_rules_$*)) MODEL_SDC=$(MODEL_SDC) LIBERTY=$@ \
-	  bash -c 'time $(LAYOUT) flow/handoff.tcl' 2>&1 | tee $(LOGS)/handoff_$*.log
-$(HANDOFF)/$(TOP).typical.spef: $(HANDOFF)/$(TOP)_tt_025C_1v80.lib ;
+define view_rules
+handoff-$(1): $(call view_files,$(1))
 
-# Copy the signed-off views beside them
-$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).slow.spef $(HANDOFF)/$(TOP).fast.spef: $(HANDOFF)/%: $(FINAL)/%
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(HANDOFF)/$(TOP).sdc: $(SDC)
-	@mkdir -p $(dir $@)
-	sed '1a # Set SIGNOFF_MODE to func or shift before reading this file; without it the flow mode is read.' $< > $@
+$(HANDOFF)/stamps/$(1).sha: $($(1)_ready) FORCE
+	$$(call stamp,$($(1)_layout)/$(TOP).odb $($(1)_layout)/$(TOP).v $($(1)_layout)/$(TOP).slow.spef \
+	  $($(1)_layout)/$(TOP).fast.spef $(foreach corner,$(HANDOFF_CORNERS),$(call corner_cells,$(1),$(corner)) \
+	  $(corner_sram_$(corner))) $(call corner_rules,$(1),tt_025C_1v80) flow/handoff.tcl $(SDC),$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 
-# Views load in the open timer
-check-handoff: handoff
-	HANDOFF=$(HANDOFF) LIBERTY_FILES="$(HANDOFF_LIBS)" openroad -no_init -no_splash -exit flow/check_views.tcl 2>&1 | tee $(LOGS)/check_handoff.log
+# Abstract
+$(HANDOFF)/$(1)/$(TOP).lef: $(HANDOFF)/stamps/$(1).sha
+	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
+	INPUT=$($(1)_layout)/$(TOP).odb ABSTRACT=$$@ bash -c 'time $$(LAYOUT) flow/handoff.tcl' 2>&1 | tee $(HANDOFF)/logs/$(1)_lef.log
 
+# Layout, netlist and the flow's SPEF, copied under the corner's name
+$(HANDOFF)/$(1)/$(TOP).gds: $($(1)_layout)/$(TOP).gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(TOP).v: $(HANDOFF)/stamps/$(1).sha
+	@mkdir -p $$(dir $$@)
+	cp $($(1)_layout)/$(TOP).v $$@
+$(HANDOFF)/$(1)/$(TOP)_ss_100C_1v60.spef $(HANDOFF)/$(1)/$(TOP)_ff_n40C_1v95.spef: $(HANDOFF)/$(1)/$(TOP)_%.spef: $(HANDOFF)/stamps/$(1).sha
+	@mkdir -p $$(dir $$@)
+	cp $($(1)_layout)/$(TOP).$$(corner_spef_$$*).spef $$@
+
+# Timing models
+$(HANDOFF)/$(1)/$(TOP)_ss_100C_1v60.lib $(HANDOFF)/$(1)/$(TOP)_ff_n40C_1v95.lib: $(HANDOFF)/$(1)/$(TOP)_%.lib: \
+  $(HANDOFF)/$(1)/$(TOP)_%.spef $(HANDOFF)/stamps/$(1).sha $(MODEL_SDC)
+	$$(call model_recipe,$(1))
+$(HANDOFF)/$(1)/$(TOP)_tt_025C_1v80.lib: $(HANDOFF)/$(1)/$(TOP)_%.lib: $(HANDOFF)/stamps/$(1).sha $(MODEL_SDC)
+	$$(call model_recipe,$(1),RULES=$(call corner_rules,$(1),tt_025C_1v80))
+$(HANDOFF)/$(1)/$(TOP)_tt_025C_1v80.spef: $(HANDOFF)/$(1)/$(TOP)_tt_025C_1v80.lib ;
+
+# Clock insertion delays, gathered from the model sessions
+$(HANDOFF)/$(1)/$(TOP)_insertion.tcl: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).lib)
+	{ echo '# $(TOP) clock insertion delays'; echo '#'; \
+	  echo '# Generated by flow/handoff.tcl from the routed layout, in the sessions that'; \
+	  echo '# write the timing models: the mean clock arrival at the registers in ns,'; \
+	  echo '# midway between early and late, from an undriven edge at the clock pin.'; \
+	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/$(1)/$(corner).insertion); } > $$@
+
+# Constraints by mode, resolved at every corner
+$(addprefix $(HANDOFF)/$(1)/$(TOP)_,$(addsuffix .sdc,$(HANDOFF_MODES))): $(HANDOFF)/$(1)/$(TOP)_%.sdc: \
+  $(HANDOFF)/stamps/$(1).sha $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).spef)
+	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
+	INPUT=$($(1)_layout)/$(TOP).odb MODE=$$* SCENES="$(call view_scenes,$(1))" SDC_VIEW=$$@ \
+	  bash -c 'time $$(LAYOUT) flow/handoff.tcl' 2>&1 | tee $(HANDOFF)/logs/$(1)_$$*_sdc.log
+endef
+
+$(foreach set,$(HANDOFF_SETS),$(eval $(call view_rules,$(set))))
+
+# Flat port timing of a set's netlist and SPEF
+# One session per mode and corner, with the project's SDC through the
+# sign-off command's helper as sign-off reads it, or with the view's own.
+define flat_rule
+$(HANDOFF)/check/$(1)/$(2)_$(3)_$(4).tsv: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(4).spef \
+  $(if $(filter view,$(2)),$(HANDOFF)/$(1)/$(TOP)_$(3).sdc,$(SDC)) chip/flat.tcl chip/port_slacks.tcl
+	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
+	@echo "check-handoff: $(1) netlist, $(3) mode at $(4) with the $(2) SDC"
+	CELL_LIB=$(call corner_cells,$(1),$(4)) SRAM_LIB=$(corner_sram_$(4)) NETLIST=$(HANDOFF)/$(1)/$(TOP).v \
+	  SPEF=$(HANDOFF)/$(1)/$(TOP)_$(4).spef MODE=$(3) CONSTRAINTS=$(if $(filter view,$(2)),$(HANDOFF)/$(1)/$(TOP)_$(3).sdc,$(SDC)) \
+	  REPORT=$$@ $(STATIC_TIMER) chip/flat.tcl > $(HANDOFF)/logs/$(1)_flat_$(2)_$(3)_$(4).log 2>&1
+endef
+flat_tables = $(foreach kind,project view,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/check/$(1)/$(kind)_$(mode)_$(corner).tsv)))
+
+# Integration trial of a set
+# A small top holds the block as its only macro, joins its supply from a
+# grid of its own and routes to its pins, then times the ports with the
+# block's timing model at every corner.
+define trial_rules
+$(HANDOFF)/trial/$(1)/1_floorplan.odb: $(HANDOFF)/$(1)/$(TOP).lef chip/floorplan.tcl chip/dharana_qm_trial.v
+	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
+	BLOCK_LEF=$(HANDOFF)/$(1)/$(TOP).lef OUTPUT=$(HANDOFF)/trial/$(1)/1_floorplan \
+	  bash -c 'time $$(LAYOUT) chip/floorplan.tcl' 2>&1 | tee $(HANDOFF)/logs/$(1)_trial_floorplan.log
+$(HANDOFF)/trial/$(1)/2_route.odb: $(HANDOFF)/trial/$(1)/1_floorplan.odb chip/route.tcl
+	INPUT=$$< OUTPUT=$(HANDOFF)/trial/$(1)/2_route REPORTS=$(HANDOFF)/trial/$(1) \
+	  bash -c 'time $$(LAYOUT) chip/route.tcl' 2>&1 | tee $(HANDOFF)/logs/$(1)_trial_route.log
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trial/$(1)/$(corner).tsv): $(HANDOFF)/trial/$(1)/%.tsv: \
+  $(HANDOFF)/trial/$(1)/2_route.odb $(HANDOFF)/$(1)/$(TOP)_%.lib $(HANDOFF)/$(1)/$(TOP)_insertion.tcl \
+  chip/trial.sdc chip/timing.tcl chip/port_slacks.tcl
+	CELL_LIB=$$(call corner_cells,$(1),$$*) BLOCK_LIB=$(HANDOFF)/$(1)/$(TOP)_$$*.lib INPUT=$(HANDOFF)/trial/$(1)/2_route.odb \
+	  RULES=$$(call corner_rules,$(1),$$*) INSERTION=$(HANDOFF)/$(1)/$(TOP)_insertion.tcl CORNER=$$* \
+	  OUTPUT=$(HANDOFF)/trial/$(1)/$$* bash -c 'time $$(LAYOUT) chip/timing.tcl' 2>&1 | tee $(HANDOFF)/logs/$(1)_trial_$$*.log
+
+trial-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trial/$(1)/$(corner).tsv \
+  $(HANDOFF)/check/$(1)/project_func_$(corner).tsv)
+	python3 chip/compare.py trial --flat $(HANDOFF)/check/$(1) --trial $(HANDOFF)/trial/$(1) \
+	  --corners $(HANDOFF_CORNERS) --out $(HANDOFF)/trial/$(1)/ports.rst 2>&1 | tee $(HANDOFF)/logs/$(1)_trial.log
+endef
+
+# View checks of a set
+# The abstract, the models and the SDC views load in the open tools and
+# agree on the pins, and the view's SDC times every port of the flat block
+# as the project's SDC does at every corner and mode.
+define check_rules
+check-handoff-$(1): handoff-$(1) $(call flat_tables,$(1))
+	VIEWS=$(HANDOFF)/$(1) LIBERTY_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).lib)" \
+	  SDC_FILES="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP)_$(mode).sdc)" \
+	  $(OPEN_LAYOUT) flow/check_views.tcl 2>&1 | tee $(HANDOFF)/logs/$(1)_check_views.log
+	python3 chip/compare.py views --dir $(HANDOFF)/check/$(1) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  2>&1 | tee $(HANDOFF)/logs/$(1)_check_sdc.log
+endef
+
+$(foreach set,$(HANDOFF_SETS),$(foreach kind,project view,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call flat_rule,$(set),$(kind),$(mode),$(corner)))))))
+$(foreach set,$(HANDOFF_SETS),$(eval $(call trial_rules,$(set))) $(eval $(call check_rules,$(set))))
