@@ -36,6 +36,7 @@ module qm_hold_fifo (
 );
 
   localparam int CELLS = 39;
+  localparam int REGION_CODES = 64;
 
   // Regions of the macro, 13 words each
   logic [CELLS-1:0] busy_q;
@@ -46,7 +47,15 @@ module qm_hold_fifo (
   logic [5:0]       queued_q;
   logic [8:0]       fill_base_q;
 
-  assign take = running && phase == 4'd0 && cell_available && !busy_q[write_region_q];
+  // Pad the busy flags to every region code
+  // Codes past the last region read as free, so that a read through any
+  // 6-bit region number stays inside the vector and synthesis has no
+  // undefined value to choose.
+  logic [REGION_CODES-1:0] region_busy;
+
+  assign region_busy = REGION_CODES'(busy_q);
+
+  assign take = running && phase == 4'd0 && cell_available && !region_busy[write_region_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,7 +93,7 @@ module qm_hold_fifo (
     if (rst_n) begin
       pop_queued: assert (!head_pop || queued_q != 6'd0 || take)
         else $error("holding FIFO pop while empty");
-      release_busy: assert (!(stream_release && !busy_q[stream_region]))
+      release_busy: assert (!(stream_release && !region_busy[stream_region]))
         else $error("holding FIFO region %0d released twice", stream_region);
     end
   end
@@ -122,7 +131,7 @@ module qm_hold_fifo (
   end
 
   // Descriptors, one gated register group per region
-  logic [10:0] descriptor [CELLS];
+  logic [10:0] descriptor [REGION_CODES];
 
   for (genvar r = 0; r < CELLS; r++) begin : g_descriptor
     logic        entry_clk;
@@ -140,6 +149,11 @@ module qm_hold_fifo (
     end
 
     assign descriptor[r] = entry_q;
+  end
+
+  // Fill the codes past the last region with empty descriptors
+  for (genvar r = CELLS; r < REGION_CODES; r++) begin : g_no_region
+    assign descriptor[r] = '0;
   end
 
   // Present the oldest cell, or the cell arriving now
