@@ -441,6 +441,53 @@ outline report of the flow measures it. Routed, with the clock trees, repair
 buffers and antenna diodes, the design fills 57.2% of the core (58.1% with
 the taps).
 
+Synthesis of the frozen RTL gave three warnings. One of them led to the only
+RTL change since the freeze, and the other two were traced to the reset
+paths and left as they are.
+
+The holding FIFO read its 39 busy flags at the write region and its 39
+descriptors at the read region through 6-bit region numbers, and synthesis
+warned that both reads can pass the end of their arrays. Such a read has no
+defined value, so synthesis picked one, and the equivalence check had to
+accept any value of the RTL there. Both reads now go through 64 entries, one
+for every region code, and the codes past the last region read as a free
+region with an empty descriptor. Synthesis no longer warns, and the routed
+netlist proves equal to the RTL with the allowance for undefined values
+removed from the equivalence job. Without that allowance, the frozen RTL
+gave no proof against its own synthesized netlist. The testbench (12 runs),
+the unit tests and the four-state check pass on the changed RTL, and the
+routed layout closes with 0.391 ns of setup slack (func, slow) and 0.093 ns
+of hold slack (fast).
+
+Synthesis also warned that a multiplexer before a clear, or before the first
+stage of a possible synchronizer, was built of gates that may glitch when the
+select and an arm change together, because the three-pair AND-OR cell was
+barred. This appeared only while the flow barred that cell with the rest of
+the late kit update's bans. The multiplexers are the test-mode bypasses of
+the three reset synchronizers (``u_core_reset_sync``,
+``u_core_reset_line_sync`` and ``u_cell_in.u_ready_reset_sync``). They drive
+every asynchronous clear but those of the synchronizers' own stages, among
+them the clear of ``u_cell_in.u_line_reset_sync``, which synchronizes
+``rst_line_n`` as data. A trial synthesis without the three multiplexers gave
+no warning, and one without any single one of them still gave it. Their
+select is ``test_mode``, a static input held at 0 in func and at 1 in shift,
+so it never changes together with an arm while the design runs, and they
+were not changed. The netlist uses the same multiplexer cells whether or not
+the cell is barred.
+
+The third warning concerns the clear of ``ready_q``, the west port's ready
+flop. Synthesis warned that two registers that change on a ``clk_line`` edge
+meet in that clear and may pulse it. The two registers are the last stages
+of ``u_cell_in.u_ready_reset_sync`` (the line reset) and
+``u_core_reset_line_sync`` (the core reset synchronized into ``clk_line``).
+Both are line-domain resets. Each is asserted asynchronously by its pin and
+released on a ``clk_line`` edge, and the last stage of a reset synchronizer
+can only rise at an edge because its first stage is cleared with it and
+rises first. An AND of two signals that can only rise at an edge cannot
+pulse there, and in test mode both clears come straight from the pins. The
+warning takes no account of the states that the two registers can reach.
+The finding is not a fault, and the RTL was not changed.
+
 Verification
 ------------
 
