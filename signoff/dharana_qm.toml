@@ -45,14 +45,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
 to = ["u_core_reset_line_sync.stage1_q", "u_core_reset_line_sync.stage2_q", "u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
-reason = "the core reset pin, released through a two-flop reset synchronizer in each domain"
+reason = "the core reset pin, released through a two-flop reset synchronizer in each domain; in test mode a multiplexer on the static test_mode passes the pin to the clears, and its select never changes with an arm while the design runs"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_line_n"]
 to = ["u_cell_in.u_ready_reset_sync.stage1_q", "u_cell_in.u_ready_reset_sync.stage2_q", "u_cell_in.u_line_reset_sync.stage1_q"]
-reason = "the line reset pin: a reset synchronizer for the port's ready flop, and a two-flop synchronizer that turns it into the synchronous clear of the framing logic"
+reason = "the line reset pin: a reset synchronizer for the port's ready flop, and a two-flop synchronizer that turns it into the synchronous clear of the framing logic. The ready flop's clear is the AND of this reset synchronizer and the core reset synchronized into clk_line; both release only on a clk_line edge, so it cannot pulse. The test-mode multiplexer behind each reset synchronizer has the static select test_mode"
 
 [[crossing]]
 scheme = "synchroniser"
