@@ -75,7 +75,7 @@
       "+test=reset_line",
       "+test=reset_core",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

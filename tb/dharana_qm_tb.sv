@@ -203,6 +203,28 @@ module dharana_qm_tb;
     repeat (cycles) @(posedge clk_line);
   endtask
 
+  // Last edge of each clock
+  realtime core_edge_ns = 0.0;
+  realtime line_edge_ns = 0.0;
+
+  always @(posedge clk_core or negedge clk_core) core_edge_ns = $realtime;
+  always @(posedge clk_line or negedge clk_line) line_edge_ns = $realtime;
+
+  function automatic bit near_edge(realtime last_ns, bit level, longint high_ps, longint low_ps);
+    realtime next_ns;
+    next_ns = last_ns + real'(level ? high_ps : low_ps) / 1000.0;
+    return $realtime - last_ns < 1.0 || next_ns - $realtime < 1.0;
+  endfunction
+
+  // In test mode the reset pins reach the flops with no synchronizer, so a
+  // release waits until it is at least 1 ns clear of every clock edge.
+  task automatic clear_of_edges();
+    while (test_mode && (near_edge(core_edge_ns, clk_core, core_high_ps, core_low_ps) ||
+                         near_edge(line_edge_ns, clk_line, line_high_ps, line_low_ps))) begin
+      #0.25;
+    end
+  endtask
+
   // Resets
   task automatic assert_core_reset();
     rst_core_n = 1'b0;
@@ -210,6 +232,7 @@ module dharana_qm_tb;
   endtask
 
   task automatic release_core_reset();
+    clear_of_edges();
     rst_core_n = 1'b1;
     core_release_ps = board.now_ps();
   endtask
@@ -220,6 +243,7 @@ module dharana_qm_tb;
   endtask
 
   task automatic release_line_reset();
+    clear_of_edges();
     rst_line_n = 1'b1;
   endtask
 
@@ -412,7 +436,11 @@ module dharana_qm_tb;
 
     say("depth of every circuit used");
     for (int c = 1; c < CIRCUITS; c++) begin
-      if (board.used[c]) reads.push_back(start_read(c));
+      if (board.used[c]) begin
+        reads.push_back(start_read(c));
+        // Read one circuit at a time in test mode, where a waiting cell loses its descriptor
+        if (test_mode) wait_response(reads[$]);
+      end
     end
     foreach (reads[i]) begin
       wait_response(reads[i]);
@@ -469,6 +497,7 @@ module dharana_qm_tb;
       "reset_line": test_reset_line();
       "reset_core": test_reset_core();
       "reset_random": test_reset_random();
+      "test_mode":  test_test_mode();
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;

@@ -1285,6 +1285,90 @@
     finish_run();
   endtask
 
+  // Test mode with scan_en low: both resets come straight from the pins.
+  // Every clock gate is open in test mode, so the descriptor registers of
+  // the holding FIFO take a new value in every cycle. The run keeps cells
+  // from waiting behind the head: cm_ready stays high, the line rate is
+  // below one cell a cell time, and management cells go only to a quiet block.
+  task automatic test_test_mode();
+    qm_cell cells[$];
+    qm_request dequeue;
+    watchdog_us = 600.0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    start_run();
+    board.uncertain_never_discarded = 1;
+    u_scheduler.auto_low = 1;
+    u_scheduler.auto_high = 8;
+    u_scheduler.auto_percent = 40;
+    u_scheduler.release_delay_min = 100;
+    u_scheduler.release_delay_max = 400;
+    traffic_longest = 4;
+
+    say("cells, dequeues, releases and reads after the release from the pins");
+    send_frame(30, 6, EXPECT_ADMIT, cells);
+    send_frame(31, 3, EXPECT_ADMIT, cells);
+    for (int i = 0; i < 20; i++) send_mixed_cell(1, 8, 3, EXPECT_ADMIT);
+    close_frames(EXPECT_ADMIT);
+    read_state(30, 0, 0);
+    read_state(31, 0, 0);
+
+    say("line reset alone in the middle of a cell");
+    traffic_on = 1;
+    for (int round = 0; round < 3; round++) begin
+      wait_west_word(random.range(1, WORDS - 2));
+      #(real'(random.range(5, 100)) / 10.0);
+      line_reset(round == 0);
+      wait_line(random.range(20, 60));
+    end
+    traffic_on = 0;
+    read_state(30, 0, 0);
+
+    say("registers written, a discard under way and slots held before the core reset");
+    void'(write_threshold(30, 50));
+    void'(write_threshold(32, 2));
+    void'(write_control(0));
+    for (int i = 0; i < 3; i++) send_cell(32, 0, i < 2 ? EXPECT_ADMIT : EXPECT_DISCARD);
+    read_state(32, 1, 1);
+    u_scheduler.hold = 1;
+    dequeue = u_scheduler.dequeue(31);
+    u_scheduler.wait_request(dequeue);
+    board.check(board.held_count > 0, "the scheduler holds no slot before the core reset");
+
+    say("core reset alone");
+    #(real'(random.range(5, 90)) / 10.0);
+    core_reset(1, 0, 1);
+    traffic_on = 0;
+    u_scheduler.hold = 0;
+    read_state(32, 0, 0);
+    read_state(31, 0, 0);
+
+    say("both resets, with cells queued and a register written");
+    void'(write_control(0));
+    settle();
+    send_frame(30, 4, EXPECT_ADMIT, cells);
+    settle();
+    #(real'(random.range(5, 90)) / 10.0);
+    core_reset(0, 1, 1);
+
+    say("resets at random points under traffic");
+    traffic_on = 1;
+    for (int round = 0; round < 6; round++) begin
+      wait_core(random.range(200, 800));
+      #(real'(random.range(1, 99)) / 10.0);
+      if (random.chance(50)) begin
+        say("line reset");
+        line_reset(random.chance(40));
+        wait_line(10);
+      end else begin
+        core_reset(random.chance(40), random.chance(50), 1);
+      end
+    end
+    traffic_on = 0;
+    settle();
+    finish_run();
+  endtask
+
   // Every circuit: counters, read selects and the longest-queue search
   int victim_count[512];
   int read_target = 0;

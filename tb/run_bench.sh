@@ -11,6 +11,8 @@ cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 jobs=${JOBS:-4}
 period_ns=${PERIOD_NS:-10}
 
+# Sign-off takes at most twelve runs, so design.json leaves out the second
+# seed of the random resets
 runs=(
   "+test=workload"
   "+test=latency"
@@ -24,6 +26,7 @@ runs=(
   "+test=reset_core"
   "+test=reset_random +seed=1"
   "+test=reset_random +seed=2"
+  "+test=test_mode"
 )
 
 # Pick the runs named on the command line
@@ -40,6 +43,10 @@ bench_files=(
   tb/qm_scheduler.sv
   tb/dharana_qm_tb.sv
 )
+
+# Add the clock gate check. It reaches inside the design, which the sign-off
+# bench must not do, so it is bound in here and is not listed in design.json.
+bench_files+=(tb/qm_clock_gate_check.sv)
 
 # Take the design's files in the order of design.json, else every file in rtl/
 if [ -f design.json ]; then
