@@ -63,12 +63,36 @@ def same_timing(reference, other, label):
     return faults
 
 
+def reference_gaps(path):
+    """Return {corner: largest distance in ns of a reference register from its clock's mean arrival}."""
+    with open(path) as sdc:
+        text = sdc.read()
+    order = re.search(r"^# at every corner \(([^)]*)\):$", text, re.M)
+    notes = re.findall(r"^# (\w+): mean register arrival ([-\d./ ]+) ns, this register ([-\d./ ]+) ns$", text, re.M)
+    if not order or not notes:
+        sys.exit(f"compare: FAIL {path} names no reference register")
+    corners = order.group(1).split(" / ")
+    gaps = dict.fromkeys(corners, 0.0)
+    for _, means, arrivals in notes:
+        for corner, mean, arrival in zip(corners, means.split(" / "), arrivals.split(" / ")):
+            gaps[corner] = max(gaps[corner], abs(float(arrival) - float(mean)))
+    return gaps
+
+
 def compare_views(arguments):
     faults = []
     largest = 0.0
     for mode in arguments.modes:
+        gaps = reference_gaps(f"{arguments.views}/{arguments.top}_{mode}.sdc")
         for corner in arguments.corners:
             label = f"{mode} {corner}"
+            if gaps[corner] > arguments.largest_gap:
+                faults.append(f"{label}: the reference register lies {gaps[corner] * 1000:.1f} ps from the mean")
+
+            # A port's slack moves by the reference register's distance
+            # from the mean, derated by up to 10%; the sign-off's own pick at
+            # one corner and the rounding of the tables take the last picosecond.
+            tolerance = 1.1 * gaps[corner] + 0.001
             project = read_slacks(f"{arguments.dir}/project_{mode}_{corner}.tsv")
             view = read_slacks(f"{arguments.dir}/view_{mode}_{corner}.tsv")
             faults += same_timing(project, view, label)
@@ -79,16 +103,18 @@ def compare_views(arguments):
                         continue
                     difference = view[port][index] - project[port][index]
                     differences.append(abs(difference))
-                    if abs(difference) > arguments.tolerance:
+                    if abs(difference) > tolerance:
                         faults.append(f"{label}: {port} {check} {text(view[port][index])} with the view's SDC, "
                                       f"{text(project[port][index])} with the project's")
             largest = max([largest] + differences)
-            print(f"compare: {label}: {len(differences)} port slacks, largest difference {max(differences) * 1000:.1f} ps")
+            print(f"compare: {label}: {len(differences)} port slacks, largest difference {max(differences) * 1000:.1f} ps, "
+                  f"allowed {tolerance * 1000:.1f} ps")
     for fault in faults[:20]:
         print(f"compare: FAIL {fault}")
     if faults:
-        sys.exit(f"compare: FAIL {len(faults)} differences between the view's SDC and the project's")
-    print(f"compare: the views' SDC times every port as the project's SDC does, within {largest * 1000:.1f} ps")
+        sys.exit(f"compare: FAIL {len(faults)} faults in the view's SDC against the project's")
+    print(f"compare: the views' SDC times every port as the project's SDC does, within {largest * 1000:.1f} ps, "
+          f"as its reference registers allow")
 
 
 def compare_trial(arguments):
@@ -135,12 +161,14 @@ parser = argparse.ArgumentParser(description="Compare port slack tables")
 commands = parser.add_subparsers(dest="command", required=True)
 views = commands.add_parser("views", help="the view's SDC against the project's, on the flat block")
 views.add_argument("--dir", required=True)
+views.add_argument("--views", required=True)
+views.add_argument("--top", required=True)
 views.add_argument("--modes", nargs="+", required=True)
 views.add_argument("--corners", nargs="+", required=True)
 # The sign-off's one-corner sessions each pick the register nearest the
-# mean at that corner, the view names the one nearest at all three; the two
-# lie within a few picoseconds.
-views.add_argument("--tolerance", type=float, default=0.005)
+# mean at that corner, the view names the one nearest at all three. A view
+# whose register lies further off than this would shift every budget.
+views.add_argument("--largest-gap", type=float, default=0.010)
 trial = commands.add_parser("trial", help="the trial top with the block's model against the flat block")
 trial.add_argument("--flat", required=True)
 trial.add_argument("--trial", required=True)

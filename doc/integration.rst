@@ -1,95 +1,284 @@
 Integration notes
 =================
 
-dharana_qm is delivered as one hard block for sky130 hd, with its own power
-grid and clock trees. This page tells you what the chip must provide around
-it. The ports and their behaviour are in the interface specification, and the
-floorplan and grid in the plan.
+dharana_qm is delivered as one hard block for sky130 hd, 3,740 by 1,870 um,
+with its own power grid and clock trees. You place it as a macro, feed its
+met5 grid from the west and east edges, bring its two clocks and resets, and
+time its ports with the Liberty models against the budgets below. The ports
+and their behaviour are specified in the interface specification, and the
+floorplan and grid in the plan. The block that goes to the chip is the
+layout after the kit-update ECO; the views of the frozen layout are built
+beside it for comparison.
 
-Placement and pins
-------------------
+Pins
+----
 
-The block is a 3,740 by 1,870 um rectangle. Place it with header lookup on
-its west side, the cell-memory controller on its east side and the scheduler
-on its north side; test, reset and ``clk_core`` enter from the south, near the
-centre. The pins are on met2 (north and south edges) and met3 (west and east
-edges).
+Each interface leaves the block on the edge that faces its neighbour. Pins on
+the west and east edges are on met3, pins on the north and south edges on
+met2.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Clock
-     - Budget inside the block (input / output)
+     - Neighbour
    * - west
-     - ``clk_line``, ``cin_``
-     - ``clk_line``
-     - 4.5 / 5.0 ns of the 12.86 ns period left outside
+     - ``clk_line``, ``cin_valid``, ``cin_ready``, ``cin_first``,
+       ``cin_circuit[8:0]``, ``cin_data[31:0]``
+     - header lookup (abuts)
    * - east
-     - ``cm_``
-     - ``clk_core``
-     - 4.5 / 5.0 ns left outside
+     - ``cm_valid``, ``cm_ready``, ``cm_first``, ``cm_slot[11:0]``,
+       ``cm_data[31:0]``
+     - cell-memory controller
    * - north
-     - ``sch_``
-     - ``clk_core``
-     - 4.0 / 4.5 ns left outside
+     - ``sch_deq_*`` and ``sch_rsp_*`` over the gap between the third and
+       fourth SRAM of the north row from the west, ``sch_rel_*`` over the
+       gap between the fourth and fifth
+     - scheduler
    * - south
-     - ``clk_core``, ``rst_core_n``, ``rst_line_n``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - tester
-     - 10 / 10 ns in scan shift
+     - ``clk_core`` at the centre; ``rst_core_n``, ``rst_line_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+       within 250 um of it
+     - reset, tester
 
-The budgets are counted from the mean clock arrival at the block's port
-registers, so the chip's clock must reach the block's clock pins with the
-same insertion delay that its neighbours' registers see, less the block's
-own tree. Every port is registered inside the block next to its pin.
-Inputs are characterized with a ``sky130_fd_sc_hd__buf_4`` driver and outputs
-with a 20 fF load.
-
-Power
------
-
-The supply enters at the ends of the met5 straps on the west and east edges
-(42 pins per net, VDD and VSS, a pair every 100.76 um). Abut or strap the
-chip's grid to those ends on met5. The block uses met1 to met4 for signals and
-met5 only for its grid, so the chip may route over it on met5 only where no
-strap lies. The static drop inside the block was estimated at 1.1% per rail
-with 6 mW for each SRAM; the chip's own drop adds to it, and the 3% limit is
-shared between them.
+Every port is registered inside the block next to its pin. No data port
+path passes through an SRAM or crosses between the two clocks, and only
+``rst_core_n`` reaches the registers of both.
 
 Clocks and resets
 -----------------
 
-``clk_core`` (100 MHz) and ``clk_line`` (77.76 MHz) are asynchronous to each
-other and enter the block at the south centre and the west edge. Both must
-run while either reset is asserted. ``rst_core_n`` and ``rst_line_n`` are
-asynchronous, active low, and each needs at least 8 cycles of its clocks (8
-of each clock for ``rst_core_n``). A core reset voids every slot that the
-scheduler holds, so the scheduler must be reset with the core, or forget its
-slots, before ``sch_rel_ready`` rises again.
+``clk_core`` runs at 100 MHz and ``clk_line`` at 77.76 MHz (12.86 ns), from
+the framers, asynchronous to ``clk_core``. In scan shift both run at 25 MHz
+from the tester. The block has a balanced tree on each clock, so you bring
+each clock to its pin with no tree of yours inside the outline. The
+insertion table of the views gives the tree's mean delay from the clock pin
+to the registers, and each Liberty model its range. In the ECO layout now
+handed off it is 3.36 ns on ``clk_core`` and 1.26 ns on ``clk_line`` at the
+slow corner, 1.86 and 0.72 ns at the typical and 1.26 and 0.50 ns at the
+fast corner; take the figures from the table of the views you use.
 
-Test
-----
+Both resets are asynchronous and active low, and both clocks must run while
+either is asserted. Each is released into its domain through a two-flop
+synchronizer, and in test mode the pins drive the registers directly.
 
-Scan has sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 and 1
-hold the ``clk_line`` registers and chains 2 to 15 the ``clk_core`` registers,
-so each chain is clocked by one clock. Hold ``test_mode`` and ``scan_en`` at 1
-to shift at 25 MHz on both clocks, and at 0 in functional mode. In test mode
-the resets pass straight from their pins to the registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_line_n`` alone
+     - 8 ``clk_line`` cycles
+     - drops the cell being received at the west port; cells already in the
+       crossing and everything in the core are kept
+   * - ``rst_core_n`` alone
+     - 8 ``clk_core`` and 8 ``clk_line`` cycles
+     - empties every queue, returns every slot, clears the crossing and the
+       cell being received, restores every register and voids every slot
+       that the scheduler holds
+   * - both
+     - the longer of the two
+     - as ``rst_core_n``
+
+After ``rst_core_n`` is released the core spends about 520 cycles
+initializing its circuit state. Until then ``cin_ready``, ``sch_deq_ready``
+and ``sch_rel_ready`` are low. Because a core reset voids every slot that
+the scheduler holds, reset the scheduler with the core, or have it discard
+its slots, before ``sch_rel_ready`` rises again.
+
+Port budgets
+------------
+
+The budgets are the delays left outside the block, counted from the mean
+clock arrival at the block's registers. For them to hold, your tree must
+clock the neighbours' registers as late as the block's registers see their
+clock, which is the arrival at the block's clock pin plus the insertion
+delay in ``dharana_qm_insertion.tcl``. Inputs are characterized with a
+``sky130_fd_sc_hd__buf_4`` driver and outputs with a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``cin_*``
+     - ``clk_line``
+     - 4.5 ns
+     - 5.0 ns
+   * - ``cm_*``
+     - ``clk_core``
+     - 4.5 ns
+     - 5.0 ns
+   * - ``sch_*``
+     - ``clk_core``
+     - 4.0 ns
+     - 4.5 ns
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``clk_line``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_in[15:2]``, ``scan_out[15:2]``
+     - ``clk_core``
+     - 4.0 ns
+     - 4.0 ns
+   * - every port in scan shift
+     - its chain's clock at 40 ns
+     - 10 ns
+     - 10 ns
+
+The minimum delays are 0 ns throughout. ``test_mode`` and ``scan_en`` are
+held at 0 in functional mode. The reset pins carry no budget; each is bound
+to 10 ns from the pin to the registers, without clock latency.
+
+Supply
+------
+
+The grid runs on met5 straps (3.2 um, VDD and VSS 12 um apart, a pair every
+100.76 um) from the west to the east edge, with two extra pairs of 1.74 um
+over the turned holding FIFO. Join your grid to the strap ends on met5 at
+the west and east edges, either by abutting straps at the same height or by
+carrying each strap out to a strap of yours and dropping vias there. The
+abstract makes every met5 strap a pin of its net over its whole length, but
+it also blocks met5 over the whole outline, so you cannot route over the
+block on any layer.
+
+The static drop limit of 3% per rail is shared between the levels, since
+the drops add. The block's own drop, fed at its strap ends with 6 mW for
+each SRAM, was 1.03% (18.6 mV) at sign-off of the frozen layout and 1.04%
+after the ECO. Your grid therefore has 1.96% (35 mV) per rail from the
+supply to the strap ends, at the block's 0.18 W.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/flow/handoff: an abstract LEF
-with every met5 strap as a supply pin and the die obstructed on every layer,
-Liberty timing models of the func mode at the slow, typical and fast corners
-(each written in a session of its own, from the SDC without its driving
-cells), the GDS, the netlist, the SPEF of each corner and the SDC. The SDC
-reads ``SIGNOFF_MODE`` (``func`` or ``shift``) and sources the sign-off
-command's helper for the mean clock arrival. ``make check-handoff`` loads
-every view and compares their pins. The timing models leave out the
-exceptions that name a ``-to`` or ``-through`` point, so the crossing bounds
-are not in them. The SRAMs inside the block have a typical Liberty view
-only, so the block's timing at the slow and fast corners rests on that view
-with a 10% derate and is an estimate.
+``make handoff`` writes two sets of views into build/flow/handoff (under
+the build folder given as ``BUILD``): ``eco``, from the layout after the kit
+update in build/eco/final, which is what goes to the chip, and ``frozen``,
+from the frozen layout in build/flow/final. ``make check-handoff`` checks them and
+``make handoff-trial`` tries them in a small top, as described below. The
+timing models and the insertion table of the ECO set come from the updated
+kit's cell libraries and its extraction rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Left out
+   * - ``dharana_qm.gds``
+     - the full layout, cells and SRAMs merged; the top's pin shapes are
+       drawn on the drawing datatype too, so that your wires meet them
+     - 
+   * - ``dharana_qm.lef``
+     - outline, signal pins, every met5 strap as a supply pin, met1 to
+       met5 blocked over the whole outline
+     - the routing inside; no room over the block
+   * - ``dharana_qm_CORNER.lib``
+     - timing model of the func mode at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95: setup and hold of each input, clock-to-output of each
+       output, the clock tree's range, pin loads and limits
+     - shift mode, power, the exceptions that name a ``-to`` or
+       ``-through`` point, and the 5% derate on clock-to-output (see below)
+   * - ``dharana_qm_insertion.tcl``
+     - the mean clock arrival at the registers, from an undriven edge at
+       the clock pin, for each clock and corner
+     - 
+   * - ``dharana_qm.v``
+     - the routed netlist, without fill, decap and tap cells
+     - 
+   * - ``dharana_qm_CORNER.spef``
+     - parasitics extracted with the maximum (slow), nominal (typical) and
+       minimum (fast) rules
+     - 
+   * - ``dharana_qm_func.sdc``, ``dharana_qm_shift.sdc``
+     - the block's constraints of each mode for its netlist and SPEF,
+       generated from the project's SDC and the routed layout
+     - nothing; the file reads no other file
+
+Each corner's model is written in a session that has only that corner's
+libraries loaded and reads the SDC without its driving cells. With several
+corners loaded the fast model would take the slow clock-to-output, which
+hides hold misses at the top, and a driving cell on the clock port would be
+counted into every arc.
+
+The project's SDC counts the budgets from the mean clock arrival through a
+helper of the sign-off tool. The SDC views have that resolved: each names
+the register whose clock arrival lies nearest the mean at all three corners
+as the reference pin of its budgets, propagates the clocks and fixes its
+mode. Its header lists the mean arrival and that register's arrival at each
+corner. Read a view on the netlist and SPEF of the same set.
+
+SRAM figures
+------------
+
+The kit's SRAM has a typical Liberty view only. Its slow and fast views are
+scaled from that view by the ratio of the kit cells' delays at those
+corners to their typical delays, and the SRAMs take a 10% derate instead of
+5% for it. The SRAM's power is the specification's estimate of 6 mW. The
+block's timing at the slow and fast corners wherever a path meets an SRAM,
+and its power and static drop, are therefore estimates. The port arcs of the
+models meet no SRAM.
+
+Checking the views
+------------------
+
+``make check-handoff`` loads the abstract, the three models, the insertion
+table and the SDC views in the open tools and compares their pins. It then
+times the netlist with each SPEF in a session of its own, once with the
+project's SDC as sign-off reads it and once with the SDC view, at every
+mode and corner. The two must time the same ports and give each the same
+setup and hold slack, within what the view's reference register allows by
+its distance from the mean (up to 10 ps, 1.1 times that distance plus 1 ps).
+Sign-off picks its register afresh at each corner, nearer the mean; in the
+last run the two SDCs agreed within 4.6 ps.
+
+The SPEF views are the flow's extraction. Sign-off extracts the layout
+afresh with its own tool, so its port slacks differ from those of the SPEF
+views by up to 0.14 ns at the slow corner and 0.04 ns at the others. With
+the sign-off's parasitics the same sessions reproduce its output port
+slacks within 1 ps.
+
+Trial top
+---------
+
+``make handoff-trial`` builds the top in chip/: a die 100 um wider than the
+block on the west and east and 40 um on the north and south, the block as
+its only macro, a top pin facing each block pin, a 30 um VDD and a 30 um VSS
+strap on met4 in each side margin with feed pins at both ends, and each of
+the block's met5 straps carried out on met5 to the margin strap of its net.
+It routes the signals, checks the router's result and that both supplies
+reach the block, and times every port at each corner with the block's
+model. Its constraints (chip/trial.sdc) take the budgets above against the
+block's clock pin plus the insertion delay, and put the 5% derate on the
+model's delay arcs and the top's wires.
+
+The trial's slacks differ from the flat block's, as sign-off times it, for
+these reasons:
+
+* Sign-off takes the reference register's clock arrival late for setup and
+  early for hold, 5% apart each way, and the trial the insertion delay
+  midway. Inputs therefore gain about 5% of the insertion delay at the top
+  in both checks, and outputs lose as much: about 0.2 ns on ``clk_core``
+  and 0.06 ns on ``clk_line`` at the slow corner.
+* The models' clock-to-output arcs are written midway, with early and late
+  tables within a few picoseconds, where the flat timing derates the launch
+  tree and the output path by 5%. Without a derate on the block instance
+  the top's output setup and hold would both be optimistic, the hold by
+  about 0.3 ns at the slow corner. Put ``set_timing_derate -early 0.95
+  -late 1.05 -cell_delay`` on the instance, as the trial does; the setup and
+  hold arcs of the inputs already carry the derate.
+* The models leave out exceptions that name a ``-to`` or ``-through`` point.
+  Those are the crossing bounds between the clocks and their hold
+  exclusions, which apply inside the block only, so no port changes.
+* The reset pins' bound of 10 ns ignores clock latency in the block's SDC.
+  The model folds the latency of the capturing registers into the reset's
+  setup arc, so the same bound at the top is looser by that latency, 1.1 to
+  2.3 ns at the slow corner in the layouts tried. Bound the resets at the
+  top by that much less, or time them flat.
+
+Each corner's table, with the figures of the last run, is in the hand-off
+run record.

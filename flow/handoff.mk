@@ -163,7 +163,8 @@ check-handoff-$(1): handoff-$(1) $(call flat_tables,$(1))
 	VIEWS=$(HANDOFF)/$(1) LIBERTY_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).lib)" \
 	  SDC_FILES="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP)_$(mode).sdc)" \
 	  $(OPEN_LAYOUT) flow/check_views.tcl 2>&1 | tee $(HANDOFF)/logs/$(1)_check_views.log
-	python3 chip/compare.py views --dir $(HANDOFF)/check/$(1) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	python3 chip/compare.py views --dir $(HANDOFF)/check/$(1) --views $(HANDOFF)/$(1) --top $(TOP) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  2>&1 | tee $(HANDOFF)/logs/$(1)_check_sdc.log
 endef
 
