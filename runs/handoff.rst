@@ -1,16 +1,17 @@
 Hand-off views and integration trial
 ====================================
 
-The hand-off views were built and tried at commit b6a1099. The frozen layout
-was rebuilt from a clean export of that commit (``make final gds``, worst
-flow slack +0.221 ns setup at ss and +0.106 ns hold at ff). The ECO stage of
+The hand-off views were built and tried at commit c051ad4. The frozen layout
+was rebuilt from a clean export of commit b6a1099, before the holding FIFO's
+padded busy flags (``make final gds``, worst flow slack +0.221 ns setup at ss
+and +0.106 ns hold at ff). The ECO stage of
 that commit stops on it, since the rebuilt frozen layout holds banned cells
 (``eco_kit: banned cells remain, stopping``) and the repairing ECO is still
 being written, so the ECO views were built from the ECO layout of the last
 sign-off (frozen design 699022a, ECO sign-off open only on the frozen
 check). Then::
 
-    make -j4 check-handoff handoff-trial THREADS=1    # 4 min 56 s
+    make -j4 check-handoff handoff-trial THREADS=1    # 5 min
 
 Views and checks
 ----------------
