@@ -9,7 +9,6 @@ read_lef $::env(BLOCK_LEF)
 read_verilog chip/dharana_qm_trial.v
 link_design dharana_qm_trial
 
-set db [ord::get_db]
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,7 +42,6 @@ puts [format "trial: die %.2f x %.2f um, block at %.2f %.2f" $die_width $die_hei
 # Place each top pin on the die edge facing its block pin
 # The block's pin decides the edge, the layer and the position along it,
 # so that every top wire is a straight run across the margin.
-set die [$block getDieArea]
 set box [$inst getBBox]
 set placed 0
 foreach iterm [$inst getITerms] {

@@ -54,10 +54,10 @@ the framers, asynchronous to ``clk_core``. In scan shift both run at 25 MHz
 from the tester. The block has a balanced tree on each clock, so you bring
 each clock to its pin with no tree of yours inside the outline. The
 insertion table of the views gives the tree's mean delay from the clock pin
-to the registers, and each Liberty model its range. In the ECO layout now
-handed off it is 3.36 ns on ``clk_core`` and 1.26 ns on ``clk_line`` at the
-slow corner, 1.86 and 0.72 ns at the typical and 1.26 and 0.50 ns at the
-fast corner; take the figures from the table of the views you use.
+to the registers, and each Liberty model its range. In the last ECO layout
+it is 3.65 ns on ``clk_core`` and 1.21 ns on ``clk_line`` at the slow
+corner, 2.04 and 0.70 ns at the typical and 1.38 and 0.49 ns at the fast
+corner; take the figures from the table of the views you use.
 
 Both resets are asynchronous and active low, and both clocks must run while
 either is asserted. Each is released into its domain through a two-flop
@@ -158,10 +158,10 @@ Hand-off views
 ``make handoff`` writes two sets of views into build/flow/handoff (under
 the build folder given as ``BUILD``): ``eco``, from the layout after the kit
 update in build/eco/final, which is what goes to the chip, and ``frozen``,
-from the frozen layout in build/flow/final. ``make check-handoff`` checks them and
-``make handoff-trial`` tries them in a small top, as described below. The
-timing models and the insertion table of the ECO set come from the updated
-kit's cell libraries and its extraction rules.
+from the frozen layout in build/flow/final. ``make check-handoff`` checks
+them and ``make handoff-trial`` tries them in a small top, as described
+below. The timing models and the insertion table of the ECO set come from
+the updated kit's cell libraries and its extraction rules.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +264,10 @@ these reasons:
   midway. Inputs therefore gain about 5% of the insertion delay at the top
   in both checks, and outputs lose as much: about 0.2 ns on ``clk_core``
   and 0.06 ns on ``clk_line`` at the slow corner.
+* The top's own wires, 40 to 100 um from its pins to the block's, add
+  their delay to every port and their load to the block's output drivers,
+  which the flat timing sees with the 20 fF load alone. Outputs lose
+  another 0.1 to 0.2 ns of setup at the slow corner for it.
 * The models' clock-to-output arcs are written midway, with early and late
   tables within a few picoseconds, where the flat timing derates the launch
   tree and the output path by 5%. Without a derate on the block instance

@@ -4,14 +4,14 @@ Hand-off views and integration trial
 The hand-off views were built and tried at commit c051ad4. The frozen layout
 was rebuilt from a clean export of commit b6a1099, before the holding FIFO's
 padded busy flags (``make final gds``, worst flow slack +0.221 ns setup at ss
-and +0.106 ns hold at ff). The ECO stage of
-that commit stops on it, since the rebuilt frozen layout holds banned cells
-(``eco_kit: banned cells remain, stopping``) and the repairing ECO is still
-being written, so the ECO views were built from the ECO layout of the last
-sign-off (frozen design 699022a, ECO sign-off open only on the frozen
-check). Then::
+and +0.106 ns hold at ff). The ECO stage of that commit stops on it, since
+the rebuilt frozen layout holds banned cells (``eco_kit: banned cells
+remain, stopping``). The ECO layout was therefore made by ``make eco`` with
+the repairing ECO stage as it stood, not yet committed, in the working tree
+(``eco_kit: final: 0 banned instances``, +0.042 ns setup at ss, +0.111 ns
+hold at ff, 2 limit violations). Then::
 
-    make -j4 check-handoff handoff-trial THREADS=1    # 5 min
+    make -j4 check-handoff handoff-trial BUILD=... ECO=... THREADS=1    # 5 min
 
 Views and checks
 ----------------
@@ -30,10 +30,10 @@ of the project's SDC:
     compare: func ff_n40C_1v95: 330 port slacks, largest difference 0.9 ps, allowed 2.1 ps
     compare: the views' SDC times every port as the project's SDC does, within 4.6 ps, as its reference registers allow
 
-That is the frozen set; the ECO set agreed within 0.6 ps. The reference
-registers of the frozen set's SDC lie 4 ps from the mean arrival at ss and
-tt (3.638 against 3.634 ns on ``clk_core`` at ss), the nearest register at
-all three corners at once.
+That is the frozen set; the ECO set agreed within 2.9 ps (3.2 ps allowed at
+ss). The reference registers of the frozen set's SDC lie 4 ps from the mean
+arrival at ss and tt (3.638 against 3.634 ns on ``clk_core`` at ss), the
+nearest register at all three corners at once.
 
 .. list-table:: Insertion delays (ns)
    :header-rows: 1
@@ -42,8 +42,8 @@ all three corners at once.
      - ``clk_core`` ss / tt / ff
      - ``clk_line`` ss / tt / ff
    * - ECO
-     - 3.355 / 1.859 / 1.255
-     - 1.260 / 0.724 / 0.502
+     - 3.645 / 2.043 / 1.384
+     - 1.206 / 0.700 / 0.489
    * - frozen
      - 3.465 / 1.947 / 1.324
      - 1.155 / 0.674 / 0.472
@@ -61,33 +61,36 @@ flat block timed with the project's SDC on the SPEF views (ns):
     ============  =============  ==========  =========  ================  =========  ========  ================
     corner        ports          setup flat  setup top  top - flat        hold flat  hold top  top - flat
     ============  =============  ==========  =========  ================  =========  ========  ================
-    ss_100C_1v60  west inputs    3.321       3.466      +0.094 to +0.156  0.880      0.899     -0.038 to +0.029
-    ss_100C_1v60  west output    4.059       3.791      -0.268 to -0.268  2.974      3.031     +0.057 to +0.057
-    ss_100C_1v60  east input     1.426       1.633      +0.208 to +0.208  0.899      1.056     +0.156 to +0.156
-    ss_100C_1v60  east outputs   2.177       1.822      -0.405 to -0.333  1.238      1.179     -0.061 to -0.022
-    ss_100C_1v60  north inputs   3.451       3.691      +0.240 to +0.251  0.762      0.859     +0.088 to +0.098
-    ss_100C_1v60  north outputs  2.446       2.139      -0.320 to -0.303  1.417      1.348     -0.077 to -0.066
-    ss_100C_1v60  scan inputs    1.787       2.032      +0.175 to +0.254  0.743      0.828     -0.054 to +0.099
-    ss_100C_1v60  scan outputs   1.364       1.064      -0.321 to -0.242  1.665      1.598     -0.081 to +0.062
-    ss_100C_1v60  resets         6.037       7.285      +1.247 to +1.796  untimed    untimed
-    tt_025C_1v80  west inputs    5.632       5.705      +0.039 to +0.078  0.420      0.438     -0.008 to +0.025
-    tt_025C_1v80  west output    5.697       5.558      -0.140 to -0.140  1.530      1.549     +0.019 to +0.019
-    tt_025C_1v80  east input     3.284       3.398      +0.113 to +0.113  0.400      0.487     +0.087 to +0.087
-    tt_025C_1v80  east outputs   3.357       3.165      -0.222 to -0.178  0.661      0.619     -0.042 to -0.017
-    tt_025C_1v80  north inputs   4.547       4.674      +0.127 to +0.133  0.341      0.400     +0.055 to +0.060
-    tt_025C_1v80  north outputs  3.787       3.614      -0.173 to -0.163  0.723      0.677     -0.048 to -0.041
-    tt_025C_1v80  scan inputs    3.665       3.795      +0.086 to +0.136  0.344      0.403     -0.017 to +0.060
-    tt_025C_1v80  scan outputs   3.353       3.192      -0.173 to -0.125  0.846      0.803     -0.050 to +0.021
-    tt_025C_1v80  resets         7.952       8.648      +0.696 to +0.967  untimed    untimed
-    ff_n40C_1v95  west inputs    6.565       6.609      +0.022 to +0.045  0.232      0.248     +0.003 to +0.021
-    ff_n40C_1v95  west output    6.347       6.260      -0.088 to -0.088  0.968      0.973     +0.005 to +0.005
-    ff_n40C_1v95  east input     3.987       4.056      +0.069 to +0.069  0.212      0.275     +0.062 to +0.062
-    ff_n40C_1v95  east outputs   3.836       3.713      -0.142 to -0.114  0.419      0.386     -0.033 to -0.019
-    ff_n40C_1v95  north inputs   4.974       5.054      +0.080 to +0.083  0.187      0.233     +0.043 to +0.046
-    ff_n40C_1v95  north outputs  4.309       4.198      -0.111 to -0.104  0.441      0.402     -0.039 to -0.034
-    ff_n40C_1v95  scan inputs    4.420       4.502      +0.051 to +0.085  0.203      0.248     -0.002 to +0.046
-    ff_n40C_1v95  scan outputs   4.204       4.102      -0.111 to -0.078  0.524      0.490     -0.040 to +0.006
-    ff_n40C_1v95  resets         8.692       9.164      +0.472 to +0.643  untimed    untimed
+    ss_100C_1v60  west inputs    2.527       2.587      +0.022 to +0.089  0.982      1.029     +0.016 to +0.081
+    ss_100C_1v60  west output    2.783       2.570      -0.213 to -0.213  3.931      3.960     +0.030 to +0.030
+    ss_100C_1v60  east input     1.522       1.732      +0.210 to +0.210  1.060      1.202     +0.142 to +0.142
+    ss_100C_1v60  east outputs   1.803       1.447      -0.389 to -0.310  1.347      1.263     -0.106 to -0.054
+    ss_100C_1v60  north inputs   3.180       3.417      +0.234 to +0.240  0.659      0.792     +0.126 to +0.138
+    ss_100C_1v60  north outputs  2.711       2.419      -0.304 to -0.289  1.416      1.316     -0.114 to -0.098
+    ss_100C_1v60  scan inputs    2.314       2.551      +0.097 to +0.240  1.146      1.282     -0.000 to +0.138
+    ss_100C_1v60  scan outputs   2.112       1.807      -0.306 to -0.181  1.832      1.720     -0.112 to +0.013
+    ss_100C_1v60  resets         5.579       6.837      +1.179 to +1.534  untimed    untimed
+    ss_100C_1v60  test controls  untimed     untimed                      untimed    untimed
+    tt_025C_1v80  west inputs    5.319       5.360      +0.016 to +0.043  0.460      0.500     +0.020 to +0.052
+    tt_025C_1v80  west output    5.048       4.936      -0.112 to -0.112  2.009      2.012     +0.002 to +0.002
+    tt_025C_1v80  east input     3.281       3.396      +0.115 to +0.115  0.488      0.572     +0.084 to +0.084
+    tt_025C_1v80  east outputs   3.164       2.965      -0.217 to -0.168  0.718      0.666     -0.059 to -0.041
+    tt_025C_1v80  north inputs   4.422       4.551      +0.128 to +0.130  0.278      0.356     +0.075 to +0.080
+    tt_025C_1v80  north outputs  3.927       3.766      -0.170 to -0.160  0.679      0.618     -0.067 to -0.059
+    tt_025C_1v80  scan inputs    3.923       4.052      +0.048 to +0.132  0.586      0.666     +0.010 to +0.080
+    tt_025C_1v80  scan outputs   3.792       3.622      -0.170 to -0.094  0.910      0.843     -0.067 to -0.002
+    tt_025C_1v80  resets         7.610       8.414      +0.677 to +0.856  untimed    untimed
+    tt_025C_1v80  test controls  untimed     untimed                      untimed    untimed
+    ff_n40C_1v95  west inputs    6.431       6.446      +0.011 to +0.024  0.256      0.287     +0.021 to +0.038
+    ff_n40C_1v95  west output    5.945       5.874      -0.071 to -0.071  1.274      1.270     -0.003 to -0.003
+    ff_n40C_1v95  east input     3.954       4.028      +0.074 to +0.074  0.276      0.336     +0.060 to +0.060
+    ff_n40C_1v95  east outputs   3.719       3.588      -0.141 to -0.105  0.460      0.419     -0.041 to -0.028
+    ff_n40C_1v95  north inputs   4.908       4.992      +0.083 to +0.085  0.131      0.187     +0.055 to +0.057
+    ff_n40C_1v95  north outputs  4.398       4.287      -0.111 to -0.104  0.390      0.346     -0.050 to -0.044
+    ff_n40C_1v95  scan inputs    4.577       4.661      +0.028 to +0.085  0.355      0.411     +0.014 to +0.057
+    ff_n40C_1v95  scan outputs   4.461       4.349      -0.112 to -0.059  0.567      0.517     -0.049 to -0.008
+    ff_n40C_1v95  resets         8.430       9.007      +0.467 to +0.577  untimed    untimed
+    ff_n40C_1v95  test controls  untimed     untimed                      untimed    untimed
     ============  =============  ==========  =========  ================  =========  ========  ================
 
 ``test_mode`` and ``scan_en`` are held by case analysis and untimed in both.
@@ -95,7 +98,10 @@ The frozen set gave the same pattern, its worst top slacks +1.593 ns setup
 and +0.175 ns hold, both at the slow and fast corners respectively. No port
 misses at the top. Inputs gain and outputs lose about 5% of the insertion
 delay, since the flat timing takes the reference register's arrival late
-for setup and early for hold, and the top the insertion delay midway. The
+for setup and early for hold, and the top the insertion delay midway.
+Outputs lose another 0.1 to 0.2 ns of setup at ss to the top's own wires,
+which load the block's output drivers beyond the 20 fF of the flat timing.
+The
 resets are looser at the top by the capturing registers' clock latency,
 which the model folds into their arcs while the block's bound ignores it.
 The integration notes give these reasons in full.
@@ -104,9 +110,9 @@ To check that the flat sessions time as sign-off does, a development build
 of the frozen layout was also run through ``signoff run --only slack``
 (PASS, +0.420 ns setup and +0.104 ns hold). With sign-off's own parasitics
 the flat sessions gave its output port slacks within 0.35 ps at every
-corner; with the SPEF
-views they differed by -0.087 to +0.137 ns at ss and by at most 0.043 ns at
-tt and ff, which is the difference between the two extractions.
+corner; with the SPEF views they differed by -0.087 to +0.137 ns at ss and
+by at most 0.043 ns at tt and ff, which is the difference between the two
+extractions.
 
 Clock-to-output without derate
 ------------------------------
@@ -116,8 +122,9 @@ like their setup arcs. The output hold slacks came out larger at the top
 than flat. The models' clock-to-output arcs are written midway: in the
 development build, for ``cm_first`` at ss, the early and late tables differ
 by 4 ps (5.79 ns at the smallest slew and load), where the flat timing
-spans 5.60 to 6.20 ns from the clock pin (7 ps apart in the ECO set's
-model). The trial now derates the block's delay arcs by 5% each way.
+spans 5.60 to 6.20 ns from the clock pin. In the ECO set's model the two
+tables lie 7 ps apart (6.213 and 6.220 ns). The trial now derates the
+block's delay arcs by 5% each way.
 
 .. list-table:: Output slacks at the top less flat, ECO set (ns)
    :header-rows: 1
@@ -126,19 +133,19 @@ model). The trial now derates the block's delay arcs by 5% each way.
      - No derate on the block
      - 5% on the block's delay arcs
    * - ss, setup
-     - -0.135 to +0.080
-     - -0.405 to -0.242
+     - -0.105 to +0.079
+     - -0.389 to -0.181
    * - ss, hold
-     - +0.179 to +0.293
-     - -0.081 to +0.062
+     - +0.159 to +0.305
+     - -0.114 to +0.030
    * - ff, setup
-     - -0.043 to +0.033
-     - -0.142 to -0.078
+     - -0.035 to +0.030
+     - -0.141 to -0.059
    * - ff, hold
-     - +0.051 to +0.093
-     - -0.040 to +0.006
+     - +0.047 to +0.092
+     - -0.050 to -0.003
 
-Without the derate the top's output hold was optimistic by up to 0.29 ns at
+Without the derate the top's output hold was optimistic by up to 0.31 ns at
 ss, which would hide a hold miss at a neighbour.
 
 Faults on the way
@@ -148,8 +155,9 @@ The insertion delays were first measured in the SDC session, whose clock
 ports carry the SDC's ``buf_4`` driver, while the top counted its own driver
 again in the clock's arrival at the block pin. That clocked the trial's
 neighbours late by the driver's delay into the block's clock net, 0.10 ns on
-``clk_core`` and 0.24 ns on ``clk_line`` at ss in the development build. The delays are now measured in the model
-sessions, from an undriven edge at the clock pin as the arcs are.
+``clk_core`` and 0.24 ns on ``clk_line`` at ss in the development build. The
+delays are now measured in the model sessions, from an undriven edge at the
+clock pin as the arcs are.
 
 Widening the trial's margin straps from 10 to 30 um gave 198 router
 violations (met5 minimum width and spacing): the via arrays' met5 pads
@@ -159,11 +167,12 @@ margin on every side, and the top routes clean.
 What was not run
 ----------------
 
-* The ECO of the rebuilt frozen layout, which does not exist yet. Timed with
-  the present scaled SRAM views, the ECO layout used here misses setup
-  inside the block on the push-out walk (``u_pushout.current_q[1]``,
-  -0.08 ns at ss; -0.17 ns in the model's session, without input drivers).
-  No port path meets an SRAM, so the models and the trial do not show it.
+* Sign-off of the ECO layout used here, whose stage is not yet committed.
+  The ECO layout of the last sign-off (frozen design 699022a) was also put
+  through ``make check-handoff handoff-trial`` and passed both, but timed
+  with the present scaled SRAM views it misses setup inside the block on the
+  push-out walk (``u_pushout.current_q[1]``, -0.08 ns at ss), which no port
+  arc shows, since no port path meets an SRAM.
 * An IR analysis of the trial's grid. The analysis loads a macro at one
   point in its middle, which drew the block's whole current along single
   straps (2.3% on the trial's straps) and says nothing about the share at
