@@ -267,7 +267,7 @@ these reasons:
 * The top's own wires, 40 to 100 um from its pins to the block's, add
   their delay to every port and their load to the block's output drivers,
   which the flat timing sees with the 20 fF load alone. Outputs lose
-  another 0.1 to 0.2 ns of setup at the slow corner for it.
+  up to another 0.2 ns of setup at the slow corner for it.
 * The models' clock-to-output arcs are written midway, with early and late
   tables within a few picoseconds, where the flat timing derates the launch
   tree and the output path by 5%. Without a derate on the block instance

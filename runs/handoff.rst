@@ -99,7 +99,7 @@ and +0.175 ns hold, both at the slow and fast corners respectively. No port
 misses at the top. Inputs gain and outputs lose about 5% of the insertion
 delay, since the flat timing takes the reference register's arrival late
 for setup and early for hold, and the top the insertion delay midway.
-Outputs lose another 0.1 to 0.2 ns of setup at ss to the top's own wires,
+Outputs lose up to another 0.2 ns of setup at ss to the top's own wires,
 which load the block's output drivers beyond the 20 fF of the flat timing.
 The
 resets are looser at the top by the capturing registers' clock latency,
