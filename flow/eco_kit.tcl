@@ -2,9 +2,10 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source eco/edits.tcl
 set_thread_count $::env(THREADS)
 
-# Read the updated kit
+# Read the frozen layout on the updated kit
 # LIB_SLOW and LIB_FAST name the updated Liberty here, so the scenes are
 # those of the frozen flow on the new libraries.
 source flow/scenes.tcl
@@ -15,33 +16,13 @@ source $::env(KIT)/set_rc.tcl
 set rules_max $::env(KIT)/rules.openrcx.sky130A.max.calibre
 set rules_min $::env(KIT)/rules.openrcx.sky130A.min.calibre
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set banned_file [open $::env(KIT)/banned.txt]
-set banned [split [string trim [read $banned_file]] "\n"]
-close $banned_file
-puts "eco_kit: [llength $banned] cells banned by the update"
-set_dont_use [concat $::env(DONT_USE) $banned]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Count instances of banned cells
-proc check_banned {stage} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $::banned} {
-      dict incr found $master
-    }
-  }
-  dict for {master count} $found {
-    puts "eco_kit: $stage: $count instances of banned $master"
-  }
-  puts "eco_kit: $stage: [dict size $found] banned cells in the layout"
-  if {[dict size $found]} {
-    puts "eco_kit: banned cells remain, stopping"
-    exit 1
-  }
-}
-
-check_banned frozen
+set block [ord::get_db_block]
+set kinds [read_banned_kinds $::env(KIT)/banned_kinds.txt]
+puts "eco_kit: [dict size $kinds] cells banned by the update"
+set_dont_use [concat $::env(DONT_USE) [dict keys $kinds]]
+file mkdir $::env(REPORTS) $::env(WORK) [file dirname $::env(OUTPUT)]
 
 # Extract each scene with its corner's updated rules
 proc extract_scenes {stem} {
@@ -56,35 +37,323 @@ proc extract_scenes {stem} {
   }
 }
 
-# Time the frozen layout on the updated kit
-file mkdir $::env(REPORTS) [file dirname $::env(OUTPUT)]
-extract_scenes $::env(OUTPUT)
-report_scene_slack $::env(REPORTS)/eco_kit_slack_before.rpt
-set failing 0
-foreach scene $::scenes {
-  foreach delay {max min} {
-    incr failing [llength [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+# Count failing endpoints and limit violations
+proc failing_endpoints {stage} {
+  set failing 0
+  foreach scene $::scenes {
+    foreach delay {max min} {
+      incr failing [llength [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+    }
+  }
+  report_limit_violations
+  puts "eco_kit: $stage: $failing failing endpoints, [limit_violations] limit violations"
+  return [expr {$failing + [limit_violations]}]
+}
+
+# Record each signal net's pins with their cells and places
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# Destroy the wires of nets whose pins changed or moved
+proc destroy_changed_wires {before} {
+  set count 0
+  dict for {name list} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $list} {
+      continue
+    }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set ::rerouted $name 1
+    incr count
+  }
+  return $count
+}
+
+# Lock placed cells but those named
+proc lock_cells {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc release_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-puts "eco_kit: $failing failing endpoints on the updated kit"
-report_limit_violations
-incr failing [limit_violations]
 
-# Repair what fails and route the changes
-if {$failing} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_max] \
-    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-    -route_args [list -output_drc $::env(REPORTS)/eco_kit_drc.rpt]
-  global_connect
-  extract_scenes $::env(OUTPUT)
-  check_banned repaired
+# Route the changed nets, then repair antennas and route again
+# Rerouted long nets can break antenna rules again, and a route that leaves
+# violations goes on from its wires, so both repeat up to four rounds.
+proc route_changes {before stage} {
+  set count [destroy_changed_wires $before]
+  puts "eco_kit: $stage: $count nets to reroute"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_kit_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS)/eco_kit_${stage}_drc.rpt -verbose 1
+  for {set round 1} {$round <= 4} {incr round} {
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $::env(REPORTS)/eco_kit_${stage}_antennas.rpt]
+    puts "eco_kit: $stage: route $round left $violations router and $antennas antenna violations"
+    if {$violations == 0 && $antennas == 0} {
+      break
+    }
+    if {$antennas} {
+      set locked [lock_cells {}]
+      repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+      detailed_placement
+      release_cells $locked
+    }
+    detailed_route -output_drc $::env(REPORTS)/eco_kit_${stage}_drc.rpt -verbose 1
+  }
 }
-puts "eco_kit: repair [expr {$failing ? {ran} : {not needed}}]"
+
+# Record the cells of the frozen layout
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+set ::rerouted {}
+set changes [open $::env(REPORTS)/eco_kit_changes.rpt w]
+
+# Count the banned cells of the frozen layout
+count_banned $kinds frozen
+
+# Stop on a tri-state driver
+# The update bans every tri-state driver, and a bus cannot be rebuilt from
+# plain cells in the layout: the RTL must drop it.
+set tristates [find_tristates $kinds]
+if {[llength $tristates]} {
+  puts "eco_kit: ERROR: [llength $tristates] tri-state drivers, which the update bans and this ECO cannot replace: [lrange $tristates 0 19]"
+  exit 1
+}
+
+# Time the frozen layout on the updated kit
+extract_scenes $::env(WORK)/frozen
+report_scene_slack $::env(REPORTS)/eco_kit_slack_frozen.rpt
+failing_endpoints frozen
+
+# Take out fill and decap, whose room the edits need
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+  }
+}
+puts "eco_kit: $removed_fill fill and decap cells removed"
+
+# Replace the banned cells
+set before [net_pins]
+global_route -start_incremental
+set movable {}
+foreach name [swap_drives $kinds $changes] {
+  dict set movable $name 1
+}
+foreach name [split_xor3 $kinds $changes] {
+  dict set movable $name 1
+}
+global_connect
+
+# Place the changed cells
+# The frozen rows are packed, and with every other cell locked the wider
+# cells found room only a median 30 um away (up to 250 um), which broke
+# setup by 6 ns. Combinational neighbours may therefore give way by a few
+# microns. Flops, the clock tree, taps, diodes and macros stay locked.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] getName] in [list $diode_cell $tap_cell]} {
+    continue
+  }
+  set clock_driver 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_driver 1
+    }
+  }
+  if {!$clock_driver} {
+    dict set movable [$inst getName] 1
+  }
+}
+set locked [lock_cells $movable]
+detailed_placement
+release_cells $locked
+check_placement -verbose
+if {[count_banned $kinds replaced]} {
+  puts "eco_kit: ERROR: banned cells remain after the replacement"
+  exit 1
+}
+
+# Route the replacement and time it
+route_changes $before replace
+global_connect
+extract_scenes $::env(WORK)/replaced
+report_scene_slack $::env(REPORTS)/eco_kit_slack_replaced.rpt
+failing_endpoints replaced
+write_db $::env(WORK)/replaced.odb
+
+# Find the worst slack over the scenes
+proc worst_slack {delay} {
+  set worst 1e30
+  foreach scene $::scenes {
+    foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Repair timing and limits on the updated kit
+# Setup is repaired to 50 ps past zero, the spread seen between an ECO's
+# extraction and sign-off, and hold only where it fails, since the frozen
+# layout meets it. The repair may size cells and add buffers but neither
+# moves nor removes cells, and detailed placement then moves only the new
+# and resized ones. New nets are timed on estimates until they are routed,
+# so a round that leaves anything broken is followed by another.
+set setup_target 0.05
+set clock_sized 0
+for {set round 1} {1} {incr round} {
+  lassign [count_limit_violators] limits clock_limits
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  puts [format "eco_kit: repair round %d: %d limit violations, %d on clock nets, worst setup %.3f ns, worst hold %.3f ns" \
+    $round $limits $clock_limits $setup $hold]
+  if {!$limits && !($clock_limits && !$clock_sized) && $setup >= $setup_target && $hold >= 0} {
+    break
+  }
+  if {$round > 3} {
+    puts "eco_kit: repair left violations after three rounds"
+    break
+  }
+  set before [net_pins]
+  global_route -start_incremental
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Clock nets once, then other nets, setup and hold
+  if {$clock_limits && !$clock_sized} {
+    size_clock_drivers $changes
+    set clock_sized 1
+  }
+  if {$limits} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
+  if {[worst_slack max] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target -skip_cell_moves -skip_remap -skip_buffer_removal
+  }
+  if {[worst_slack min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  }
+
+  # Place the new and resized cells, and route them
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      dict set movable $name 1
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set movable $name 1
+      puts $changes "resize $name [dict get $masters $name] [[$inst getMaster] getName]"
+    }
+  }
+  dict for {name master} $masters {
+    if {[$block findInst $name] eq "NULL"} {
+      puts $changes "repair_removed $name $master"
+    }
+  }
+  if {![dict size $movable]} {
+    global_route -end_incremental
+    puts "eco_kit: repair round $round changed nothing, stopping"
+    break
+  }
+  set locked [lock_cells $movable]
+  detailed_placement
+  release_cells $locked
+  check_placement -verbose
+  route_changes $before repair$round
+  global_connect
+  extract_scenes $::env(WORK)/repaired
+  report_scene_slack $::env(REPORTS)/eco_kit_slack_repair$round.rpt
+}
+
+# Fill the rows again
+# Fill goes in after the route here, so check the route with it and route
+# again if a decap cell crowds a wire. The tie cells' padding is dropped
+# first, as in the frozen flow's fill, since fill may abut them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $::env(REPORTS)/eco_kit_drc.rpt
+if {[detailed_route_num_drvs]} {
+  puts "eco_kit: fill: [detailed_route_num_drvs] router violations, routing again"
+  detailed_route -output_drc $::env(REPORTS)/eco_kit_drc.rpt -verbose 1
+}
+
+# Count what changed against the frozen layout
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+    continue
+  }
+  if {![dict exists $start_cells $name]} {
+    incr added
+    puts $changes "added $name [[$inst getMaster] getName]"
+    continue
+  }
+  lassign [dict get $start_cells $name] start_master start_location start_orient
+  if {$start_master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$start_location ne [$inst getLocation] || $start_orient ne [$inst getOrient]} {
+    incr moved
+    puts $changes "moved $name $start_master"
+  }
+}
+set removed 0
+dict for {name entry} $start_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    puts $changes "removed $name [lindex $entry 0]"
+  }
+}
+close $changes
+set rerouted_file [open $::env(REPORTS)/eco_kit_rerouted.rpt w]
+puts $rerouted_file [join [lsort [dict keys $::rerouted]] "\n"]
+close $rerouted_file
+puts "eco_kit: against the frozen layout: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $::rerouted] nets rerouted"
+set final_banned [count_banned $kinds final]
 
 # Check the route
+extract_scenes $::env(OUTPUT)
 detailed_route -check_only -output_drc $::env(REPORTS)/eco_kit_drc.rpt
 puts "eco_kit: [detailed_route_num_drvs] router violations"
-check_antennas -report_file $::env(REPORTS)/eco_kit_antennas.rpt
+puts "eco_kit: [check_antennas -report_file $::env(REPORTS)/eco_kit_antennas.rpt] antenna violations"
 puts "eco_kit: [check_wiring] wiring faults"
 puts "eco_kit: routed [design_is_routed -verbose]"
 
@@ -96,8 +365,12 @@ foreach scene $::scenes {
 }
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} > $::env(REPORTS)/eco_kit_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/eco_kit_electrical.rpt
-report_limit_violations
+failing_endpoints final
 report_design_area
+if {$final_banned} {
+  puts "eco_kit: ERROR: $final_banned banned instances in the final layout"
+  exit 1
+}
 
 # Save the layout, a flat netlist without the physical cells, and SPEF
 write_db $::env(OUTPUT).odb
