@@ -213,19 +213,34 @@ early: $(PLACED_DEF)
 
 ci: model unit bench-signoff flow-ci check-floorplan early
 
-# Full sign-off from a clean build: the layout to GDS, the sign-off command,
-# and the project's own scripts for what the command does not measure
-.PHONY: signoff xcheck
+# Full sign-off from a clean build: the frozen layout and the ECO to GDS,
+# the project's own scripts for what the command does not measure, and the
+# sign-off command on both
+.PHONY: signoff signoff-frozen signoff-eco release xcheck
+SIGNOFF_FLAGS ?= --record
 xcheck:
 	$(XCHECK)
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 	$(MAKE) gds
-	$(MAKE) check-floorplan outline scan-sim xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) eco eco-frozen
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) signoff-frozen
+	$(MAKE) eco
+	$(MAKE) signoff-eco
+	$(MAKE) check-handoff
+
+signoff-frozen: $(FINAL)/$(TOP).gds
+	$(MAKE) check-floorplan outline scan-sim xcheck sram-paths
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco: $(ECO_FINAL)/$(TOP).gds
+	$(MAKE) eco-check
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release bars on both, after a whole sign-off
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
+	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-eco
 
 # Small picture of the routed layout for runs/ and the README
 .PHONY: routed-picture
