@@ -46,7 +46,8 @@ Clocks, resets and modes
      - Period
      - Uncertainty, setup / hold
    * - ``clk_core``
-     - port ``clk_core``, south edge centre
+     - port ``clk_core``, south edge, in the gap between ``u_link_ram6``
+       and ``u_link_ram7``
      - 10.0 ns
      - 0.30 / 0.05 ns
    * - ``clk_line``
@@ -369,8 +370,12 @@ that leaves a channel of 942.8 um between the rows.
        east
      - the two gaps nearest the dequeue logic
    * - south pins
-     - ``clk_core`` at the centre, reset, test and scan within 250 um of it
-     - the tester's side
+     - ``clk_core``, ``rst_core_n``, ``test_mode`` and ``scan_en`` under
+       the gap between ``u_link_ram6`` and ``u_link_ram7``, ``rst_line_n``
+       and the line chains' scan ports under the westmost gap, and the core
+       chains' scan ports in chain order under the other three
+     - the tester's side. The clock rises through the gap under the middle
+       of the logic, and a pin under a macro has to be routed around it.
 
 The depth counters, the comparison tree and ``qm_pushout`` fill the channel;
 the placer puts them near the centroid of the eight link banks, which is
@@ -413,21 +418,156 @@ take about 4% of the met4 tracks.
 Clock trees
 -----------
 
-``clk_core`` is a balanced tree from the south centre. The macros' clock
-pins stay on the register tree while it is built, so that the builder
-balances them with the registers and a macro sees the latency of the
-registers that it talks to. Taking them off and hanging them on the nearest
-leaves afterwards was tried and rejected: the port-1 pins at the ends of the
-channel lie up to 850 um from any register and came 0.9 ns late. Every gated
-branch behind a clock gate has a tree of its own, balanced with the rest,
-and the builder's skew is bounded so that it does not spend skew on timing.
-Skew at port registers is held to 2% of the period. ``clk_line`` has a small
-local tree at the west edge.
+``clk_core`` enters at the south edge under the gap between ``u_link_ram6``
+and ``u_link_ram7`` (x = 2,242 um), which lies under the middle of the
+channel's logic: the clock pins in the channel have their centroid at
+x = 2,152 um. From the pin a trunk that the flow places itself carries the
+clock to seventeen taps, and the tree builder makes the tree below each tap.
+``clk_line`` has the builder's own small tree at the west edge.
 
-In the signed-off layout the core tree has a latency of 3.49 ns at the slow
-corner, the port registers sit within 121 ps of the mean arrival, the SRAM
-clock pins between 270 ps early and 33 ps late, and the clock slew at the
-typical corner is at most 114 ps; ``clk_line`` has a latency of 1.51 ns.
+.. list-table:: Trunk of ``clk_core``
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Place
+     - Drives
+   * - root, ``clkinv_16``
+     - 1
+     - at the pin
+     - the riser (912 um of met4 up the gap to the middle of the channel)
+       and the hub inputs
+   * - hub, ``clkinv_16``
+     - 5
+     - at the top of the riser
+     - one stretch of the spine each, on met3 along the middle of the
+       channel, of at most five stops within 600 um
+   * - relay, ``clkbuf_16``
+     - 1
+     - at the start of a stretch that begins over 1,000 um from the riser
+     - the column taps of that stretch (the west end)
+   * - tap, ``clkbuf_16``
+     - 9
+     - at the centroid of a column of the channel, at most 650 clock pins
+       and 450 um wide
+     - the builder's tree for that column
+   * - feeder, ``clkbuf_16``
+     - 8
+     - on the spine at each gap, one for either strip
+     - 912 um of met4 through the gap to a strip tap
+   * - strip tap, ``clkbuf_16``
+     - 8
+     - in the strip at each gap
+     - the builder's tree for the strip's registers and ``clk0`` pins
+       nearest that gap
+
+The root and the hubs carry the largest loads, and there an inverter is
+used: a ``clkinv_16`` stage takes about 0.3 ns at the slow corner where a
+``clkbuf_16`` with the same load takes 0.4 ns, and the two inversions
+cancel. The relay, taps and feeders are buffers, so every tap sees the
+clock's own sense. Below the taps the builder uses ``clkinv_4``, ``_8`` and
+``_16``.
+
+Each register and macro clock pin joins the tap of its place. A row macro's
+``clk0`` faces the die edge and joins the strip tap with its port-0
+registers, and its ``clk1`` faces the channel and joins the column that holds
+it. Every gated branch behind a clock gate gets its tree first, in a call of
+its own, and the taps' trees after it, so that the builder counts each
+gate's tree and balances the gate against the registers beside it. Since
+the builder balances each tap on its own, the flow then evens out the taps:
+an earlier tap gets a buffer or delay cell in front of it, then smaller tap
+buffers, until its mean arrival at the slow corner is within 40 ps of the
+latest tap's. Every tap, and so every macro, then sees about the latency of
+the registers that it talks to. The builder's own nets keep 10% of the
+0.5 ns slew limit in hand.
+
+The wire of the trunk is a small part of its delay. With the platform's
+values (0.157 ohm/um on met3 and met4, 0.215 and 0.148 fF/um) the riser is
+143 ohm and 0.135 pF, and with the five hub inputs (0.19 pF) at its top its
+Elmore delay is 37 ps. The 1,486 um of met3 to the west end are 233 ohm and
+0.32 pF, 43 ps. The cells set the latency, and the latest of the taps sets
+it for all. From the kit's Liberty tables at the slow corner (ss, 1.60 V,
+100 C) and the loads of the layout, the two longest chains are:
+
+.. list-table:: Latency of the longest chains at the slow corner
+   :header-rows: 1
+
+   * - Stage
+     - West end of the channel (ns)
+     - Behind a clock gate (ns)
+   * - port driver (``buf_4`` of the constraints)
+     - 0.15
+     - 0.15
+   * - root, 0.33 pF
+     - 0.36
+     - 0.36
+   * - hub, 0.27 pF to the west end, 0.13 pF in the middle
+     - 0.39
+     - 0.27
+   * - relay, 0.14 pF
+     - 0.46
+     - 
+   * - tap
+     - 0.33
+     - 0.37
+   * - builder's inverters to the register or the gate
+     - 1.11 (four)
+     - 0.48 (two)
+   * - clock gate, ``sdlclkp_4``
+     - 
+     - 0.42
+   * - builder's inverters behind the gate (208 registers)
+     - 
+     - 0.60 (four)
+   * - total
+     - 2.80
+     - 2.65
+
+With the wire this comes to about 2.9 ns, the latency that this floorplan
+and these cells allow. The west end sets it, one relay deeper than the
+rest: without the relay its hub drove 2,300 um of wire and broke the slew
+limit. The flow evened the taps out to 2.99 ns by placement estimates, and
+once routed and extracted the mean arrival is 3.10 ns.
+
+The layout as built and signed off (sign-off figures, ``clk_core`` at the
+slow corner unless named) is compared here with the builder's own tree from
+the old pin at the south centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Builder's tree
+     - Trunk and taps
+   * - mean clock arrival, ss / tt / ff
+     - 4.23 / 2.41 / 1.63 ns
+     - 3.10 / 1.76 / 1.19 ns
+   * - skew over all registers
+     - 0.524 ns
+     - 0.265 ns
+   * - port registers off the mean, worst
+     - 0.185 ns
+     - 0.140 ns
+   * - clock slew at registers, tt
+     - 112 ps
+     - 101 ps
+   * - worst setup slack, func / shift
+     - +0.420 / +1.343 ns
+     - +0.480 / +1.969 ns
+   * - worst hold slack, ff, func / shift
+     - +0.104 / +0.105 ns
+     - +0.096 / +0.104 ns
+   * - ``clk_line`` mean arrival
+     - 1.44 ns
+     - 1.35 ns
+
+The port registers lie within 2% of the period of the mean arrival at
+every corner, by interface: ``cm_`` from -0.122 to -0.055 ns, ``sch_`` from
+-0.064 to +0.118 ns and the core scan ports from -0.140 to +0.072 ns at the
+slow corner. In the routed layout the SRAM clock pins lie from 239 ps early
+to 71 ps late at the slow corner (290 ps early to 145 ps late with the
+builder's tree), the west end's earliest. The steps, the congestion
+pictures and what was tried are recorded in runs/.
 
 RTL freeze
 ----------

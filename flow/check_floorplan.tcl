@@ -235,15 +235,29 @@ foreach bterm [$block getBTerms] {
       fail "pin $name is not over a gap of the north row"
     }
   }
-}
-set clock_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set centre_offset [um [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]]
-if {$centre_offset > 5.0} {
-  incr misplaced
-  fail [format "clk_core is %.1f um from the south centre" $centre_offset]
+
+  # South pins under the gaps of the south row, clk_core under its own gap
+  if {$wanted eq "south"} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set under_gap ""
+    set gap 0
+    foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
+      if {[$box xMin] >= [[$left getBBox] xMax] && [$box xMax] <= [[$right getBBox] xMin]} {
+        set under_gap $gap
+      }
+      incr gap
+    }
+    if {$under_gap eq ""} {
+      incr misplaced
+      fail "pin $name is not under a gap of the south row"
+    } elseif {$name eq "clk_core" && $under_gap != $clock_gap} {
+      incr misplaced
+      fail "clk_core is under south gap $under_gap (gap $clock_gap expected)"
+    }
+  }
 }
 if {$misplaced == 0} {
-  pass "every pin on its edge, sch_ pins over north gaps, clk_core at the south centre"
+  pass "every pin on its edge, sch_ pins over north gaps, south pins under south gaps, clk_core under gap $clock_gap"
 }
 
 # Supply feed at the met5 strap ends on the west and east edges

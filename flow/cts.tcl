@@ -11,26 +11,299 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Build the trees
-# The SRAM clock pins stay on clk_core, so that the builder takes them as
-# sinks of the register tree and balances them with the registers. Taken
-# off and hung on the nearest leaves afterwards, the port-1 pins at the ends
-# of the channel, up to 850 um from any register, came 0.9 ns late. Every
-# gated branch behind the clock gates gets a tree of its own, balanced with
-# the rest. The skew bound keeps the builder from spending skew on timing.
-estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew
-file mkdir $::env(REPORTS)
-report_cts -out_file $::env(REPORTS)/cts.rpt
-
-# Give a buffer to every gated clock that drives registers directly
 set block [ord::get_db_block]
-set gates 0
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Find the macro rows, the gaps and the strips
+set south_row {}
+set north_row {}
+set die_middle [expr {[um [[$block getDieArea] yMax]] / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R0 MX}} {
+    if {[um [[$inst getBBox] yMin]] > $die_middle} {
+      lappend north_row [list [um [[$inst getBBox] xMin]] $inst]
+    } else {
+      lappend south_row [list [um [[$inst getBBox] xMin]] $inst]
+    }
+  }
+}
+set south_row [lmap item [lsort -real -index 0 $south_row] { lindex $item 1 }]
+set north_row [lmap item [lsort -real -index 0 $north_row] { lindex $item 1 }]
+set core [$block getCoreArea]
+set south_top [um [[[lindex $south_row 0] getBBox] yMax]]
+set north_bottom [um [[[lindex $north_row 0] getBBox] yMin]]
+set channel_middle [expr {($south_top + $north_bottom) / 2}]
+set south_strip_y [expr {([um [$core yMin]] + [um [[[lindex $south_row 0] getBBox] yMin]]) / 2}]
+set north_strip_y [expr {([um [$core yMax]] + [um [[[lindex $north_row 0] getBBox] yMax]]) / 2}]
+set gap_xs [lmap left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
+  expr {([um [[$left getBBox] xMax]] + [um [[$right getBBox] xMin]]) / 2}
+}]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set clock_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+puts [format "cts: clk_core at x %.1f, channel from y %.1f to %.1f, strips at y %.1f and %.1f" \
+  $clock_x $south_top $north_bottom $south_strip_y $north_strip_y]
+
+# Sort the sinks of clk_core into the strips and the channel
+# A row macro's clk0 faces the die edge beside its port-0 registers, and its
+# clk1 faces the channel.
+set port_net [$block findNet clk_core]
+set sinks {south {} channel {} north {}}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set row_clock [expr {[[$iterm getMTerm] getName] eq "clk0" && [$inst getOrient] in {R0 MX}}]
+    set zone [expr {!$row_clock ? "channel" : ($y < $die_middle ? "south" : "north")}]
+  } elseif {$y < $south_top} {
+    set zone south
+  } elseif {$y > $north_bottom} {
+    set zone north
+  } else {
+    set zone channel
+  }
+  dict lappend sinks $zone [list $x $y $iterm]
+}
+puts "cts: clk_core has [llength [dict get $sinks south]] sinks in the south strip,\
+  [llength [dict get $sinks channel]] in the channel and [llength [dict get $sinks north]] in the north strip"
+
+# Cut the channel into columns of sinks
+# A column closes at its sink count or its width, and one too small to keep
+# joins its neighbour.
+set columns {}
+set column {}
+foreach sink [lsort -real -index 0 [dict get $sinks channel]] {
+  set x [lindex $sink 0]
+  if {[llength $column] && ([llength $column] >= $clock_tap_sinks || $x - $column_start > $clock_tap_span)} {
+    lappend columns $column
+    set column {}
+  }
+  if {![llength $column]} {
+    set column_start $x
+  }
+  lappend column $sink
+}
+lappend columns $column
+set kept {}
+foreach column $columns {
+  if {[llength $kept] && [llength $column] < $clock_tap_least} {
+    lset kept end [concat [lindex $kept end] $column]
+  } else {
+    lappend kept $column
+  }
+}
+if {[llength $kept] > 1 && [llength [lindex $kept 0]] < $clock_tap_least} {
+  set kept [lreplace $kept 0 1 [concat [lindex $kept 0] [lindex $kept 1]]]
+}
+set columns $kept
+
+# List the stops along the spine, a tap for each column and two feeders
+# for each gap
+set stops {}
+foreach column $columns {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $column {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  lappend stops [list [expr {$sum_x / [llength $column]}] [expr {$sum_y / [llength $column]}] column $column]
+}
+set gap_index 0
+foreach x $gap_xs {
+  lappend stops [list $x $channel_middle gap $gap_index]
+  incr gap_index
+}
+
+# Split the spine into stretches, one for each hub, from the riser outward
+set stretches {}
+foreach side {west east} {
+  set side_stops {}
+  foreach stop [lsort -real -index 0 $stops] {
+    if {($side eq "west") == ([lindex $stop 0] < $clock_x)} {
+      lappend side_stops $stop
+    }
+  }
+  if {$side eq "west"} {
+    set side_stops [lreverse $side_stops]
+  }
+  set stretch {}
+  foreach stop $side_stops {
+    if {[llength $stretch] && (abs([lindex $stop 0] - $stretch_start) > $clock_hub_span || [llength $stretch] >= $clock_hub_stops)} {
+      lappend stretches $stretch
+      set stretch {}
+    }
+    if {![llength $stretch]} {
+      set stretch_start [lindex $stop 0]
+    }
+    lappend stretch $stop
+  }
+  if {[llength $stretch]} {
+    lappend stretches $stretch
+  }
+}
+
+# Place a trunk cell and give it an output net
+# The net takes a name of its own, since a net named like an instance makes
+# a parasitics reader take the net's nodes for that instance's pins.
+set trunk {}
+proc trunk_cell {name cell x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk $inst
+  return $net
+}
+proc move_sinks {sinks net} {
+  foreach sink $sinks {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Build the trunk of clk_core
+# The root inverter at the pin drives the riser up the gap. At its top,
+# each hub inverter drives one stretch of the spine, and the two inversions
+# cancel. Each column gets a tap buffer at its centroid. Each gap gets a
+# feeder buffer on the spine for either strip, which drives the wire through
+# the gap to a tap buffer in the strip, so the strips sit one level deeper
+# than the channel, as their trees are smaller. On a stretch that starts far
+# from the riser the column taps hang on a relay buffer at its start, so that
+# the hub's wire stays within the slew limit. The feeders stay on the hub,
+# since a relay in front of them made the far strips the latest taps.
+set root [trunk_cell clk_core_root $clock_root_cell $clock_x $south_strip_y $port_net]
+set taps {}
+set hub_count 0
+foreach stretch $stretches {
+  set hub [trunk_cell clk_core_hub_$hub_count $clock_hub_cell $clock_x $channel_middle $root]
+  set column_driver $hub
+  set start [lindex $stretch 0 0]
+  if {abs($start - $clock_x) > $clock_relay_distance} {
+    set column_driver [trunk_cell clk_core_relay_$hub_count $clock_relay_cell $start $channel_middle $hub]
+  }
+  incr hub_count
+  foreach stop $stretch {
+    lassign $stop x y kind data
+    if {$kind eq "column"} {
+      set tap [trunk_cell clk_core_tap_[llength $taps] $clock_tap_cell $x $y $column_driver]
+      move_sinks $data $tap
+      lappend taps $tap
+      continue
+    }
+    foreach zone {south north} strip_y [list $south_strip_y $north_strip_y] {
+      set mine {}
+      foreach sink [dict get $sinks $zone] {
+        set nearest [lindex [lsort -real -index 1 [lmap gap_x $gap_xs { list $gap_x [expr {abs($gap_x - [lindex $sink 0])}] }]] 0 0]
+        if {$nearest == $x} {
+          lappend mine $sink
+        }
+      }
+      if {![llength $mine]} {
+        continue
+      }
+      set feeder [trunk_cell clk_core_gap_${data}_$zone $clock_feeder_cell $x $y $hub]
+      set tap [trunk_cell clk_core_${zone}_$data $clock_tap_cell $x $strip_y $feeder]
+      move_sinks $mine $tap
+      lappend taps $tap
+    }
+  }
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+foreach tap $taps {
+  puts "cts: [[net_driver $tap] getName] drives [expr {[llength [$tap getITerms]] - 1}] sinks"
+}
+puts "cts: trunk of [llength $trunk] cells, $hub_count hubs, [llength $taps] taps"
+detailed_placement
+foreach inst $trunk {
+  $inst setPlacementStatus FIRM
+}
+
+# Keep a margin on the slew of the builder's clock nets
+# The builder fills a clock net up to the slew limit by its placement
+# estimate, and routed wire comes out longer: one gated branch's net ended
+# 6% over the limit. Every clock cell whose input lies within the flow's
+# slew margin of the limit is made one size smaller, which lightens the net
+# that drives it. The trunk is left to its own design.
+proc ease_clock_slews {} {
+  set limit [expr {0.5 * (1 - $::slew_margin / 100.0)}]
+  foreach mode {func shift flow} {
+    set_mode $mode
+    set_max_transition $limit [current_design]
+  }
+  set_mode func
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set eased 0
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)/A\s.*VIOLATED} $line -> name]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [string match clk_core_* $name] || ![sta::is_clock [get_pins $name/A]]} {
+        continue
+      }
+      set cell [[$inst getMaster] getName]
+      if {[dict exists $::clock_cell_smaller $cell]} {
+        replace_cell $inst [dict get $::clock_cell_smaller $cell]
+        incr eased
+      }
+    }
+    puts "cts: $eased clock cells made smaller for slew"
+    if {!$eased} {
+      break
+    }
+  }
+  read_modes
+}
+
+# Build the gated branches first
+# The builder counts the tree behind a clock gate when it balances the gate
+# against the registers beside it only if that tree already stands, so the
+# gated nets get their trees in a call of their own.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew -clk_nets $gated_nets -buf_list $clock_leaf_cells
+puts "cts: [llength $gated_nets] gated branches"
+ease_clock_slews
+
+# Give a buffer to every gated clock that still drives registers directly
 foreach inst [$block getInsts] {
   if {![string match *dlclkp* [[$inst getMaster] getName]]} {
     continue
   }
-  incr gates
   set net [[$inst findITerm GCLK] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
@@ -40,7 +313,138 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cts: $gates clock gates"
+
+# Build the trees below the taps, then clk_line's
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew -clk_nets [lmap tap $taps { $tap getName }] -buf_list $clock_leaf_cells
+ease_clock_slews
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew -clk_nets clk_line
+file mkdir $::env(REPORTS)
+report_cts -out_file $::env(REPORTS)/cts.rpt
+
+# Sample the register and macro clock pins below a tap
+proc tap_sample {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match *dlclkp* [$master getName]])} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  set step [expr {max(1, [llength $pins] / 40)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [get_pins [lindex $pins $index]]
+  }
+  return $sample
+}
+
+# Measure each tap's mean clock arrival at the slow corner
+proc tap_latencies {taps samples} {
+  set latencies {}
+  foreach tap $taps {
+    set sum 0.0
+    set count 0
+    foreach pin [dict get $samples [$tap getName]] {
+      set arrival [clock_arrival $pin func_slow]
+      if {$arrival ne ""} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    dict set latencies [$tap getName] [expr {$sum / $count}]
+  }
+  return $latencies
+}
+
+# Even out the taps
+# Each tap's tree is balanced on its own, and the taps with gated branches
+# come latest. An earlier tap gets a buffer or delay cell in front of it for
+# the larger part of its lead, then smaller tap buffers for the rest, until
+# it arrives within clock_balance of the latest tap. A lead too small for
+# any pad and any smaller tap takes the smallest pad, and a tap that then
+# overshoots takes back one size and is left there.
+set samples {}
+foreach tap $taps {
+  dict set samples [$tap getName] [tap_sample $tap]
+}
+estimate_parasitics -placement
+set latencies [tap_latencies $taps $samples]
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+puts [format "cts: taps arrive from %.3f to %.3f ns at the slow corner" [tcl::mathfunc::min {*}[dict values $latencies]] $target]
+set pads [lsort -real -index 1 -decreasing $clock_pads]
+set larger [lreverse $clock_tap_smaller]
+set settled {}
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  foreach tap $taps {
+    set driver [net_driver $tap]
+    set name [$driver getName]
+    set lead [expr {$target - [dict get $latencies [$tap getName]]}]
+    set cell [[$driver getMaster] getName]
+    if {$lead < -$clock_balance && [dict exists $larger $cell] && $name ni $settled} {
+      replace_cell $driver [dict get $larger $cell]
+      lappend settled $name
+      puts [format "cts: %s arrives %.3f ns late, now %s" $name [expr {-$lead}] [dict get $larger $cell]]
+      incr changed
+      continue
+    }
+    if {$lead <= $clock_balance || $name in $settled} {
+      continue
+    }
+    set pad ""
+    foreach item $pads {
+      if {$pad eq "" && [lindex $item 1] <= $lead + $clock_balance} {
+        set pad [lindex $item 0]
+      }
+    }
+    if {$pad eq "" && ![dict exists $clock_tap_smaller $cell] && $lead > [lindex $pads end 1] / 2} {
+      set pad [lindex $pads end 0]
+    }
+    if {$pad ne ""} {
+      set box [$driver getBBox]
+      insert_buffer -buffer_cell $pad -load_pins [get_pins $name/A] -location [list [um [$box xMin]] [um [$box yMin]]] \
+        -buffer_name ${name}_pad -net_name ${name}_padded
+      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend trunk [$iterm getInst]
+        }
+      }
+      puts [format "cts: %s arrives %.3f ns early, padded with %s" $name $lead $pad]
+      incr changed
+    } elseif {[dict exists $clock_tap_smaller $cell]} {
+      set smaller [dict get $clock_tap_smaller $cell]
+      replace_cell $driver $smaller
+      puts [format "cts: %s arrives %.3f ns early, now %s" $name $lead $smaller]
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+  set latencies [tap_latencies $taps $samples]
+}
+foreach tap $taps {
+  puts [format "cts: %-20s %.3f ns" [[net_driver $tap] getName] [dict get $latencies [$tap getName]]]
+}
+set_dont_touch [lmap inst $trunk { $inst getName }]
 
 # Time the ports against the built tree
 set ::clock_tree_built 1

@@ -192,10 +192,52 @@ proc gap_span {left right} {
 set_io_pin_constraint -pin_names $scheduler_request_pins -region top:[gap_span [lindex $north_row 2] [lindex $north_row 3]]
 set_io_pin_constraint -pin_names $scheduler_release_pins -region top:[gap_span [lindex $north_row 3] [lindex $north_row 4]]
 
-# Put clk_core at the south centre, test and reset beside it
-set centre [expr {round($die_width / 2 / $site_width) * $site_width + $site_width / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $centre 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$centre - 250}]-[expr {$centre + 250}]
+# Put the south pins in the gaps of the south row
+# A pin under a macro is routed around it, which made a global-route hot
+# spot under u_link_ram6. clk_core, rst_core_n and the test controls share
+# the gap under the middle of the logic, where the clock trunk rises.
+# rst_line_n and the line chains' scan ports take the westmost gap, near the
+# line domain, and the core chains' scan ports, whose chains are stitched
+# along the channel from west to east, are spread over the other gaps in
+# that order.
+set south_gaps [lmap left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] { gap_span $left $right }]
+set clock_gap_span [lindex $south_gaps $clock_gap]
+lassign [split $clock_gap_span -] gap_left gap_right
+set clock_x [expr {round(($gap_left + $gap_right) / 2 / $site_width) * $site_width + $site_width / 2}]
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+puts [format "floorplan: clk_core at x %.2f in south gap %d (%s um)" $clock_x $clock_gap $clock_gap_span]
+
+proc chain_index {name} {
+  regexp {\[([0-9]+)\]} $name -> index
+  return $index
+}
+set gap_pins [lrepeat [llength $south_gaps] {}]
+set core_gaps {}
+for {set gap 1} {$gap < [llength $south_gaps]} {incr gap} {
+  lappend core_gaps $gap
+}
+lset gap_pins $clock_gap [concat [port_names rst_core_n] [port_names test_mode] [port_names scan_en]]
+lset gap_pins 0 [port_names rst_line_n]
+foreach name [concat [port_names scan_in*] [port_names scan_out*]] {
+  set chain [chain_index $name]
+  if {$chain < $line_scan_chains} {
+    set gap 0
+  } else {
+    set share [expr {($chain - $line_scan_chains) * [llength $core_gaps] / ($scan_chains - $line_scan_chains)}]
+    set gap [lindex $core_gaps $share]
+  }
+  lset gap_pins $gap [concat [lindex $gap_pins $gap] [list $name]]
+}
+set placed_south 0
+foreach span $south_gaps pins $gap_pins {
+  if {[llength $pins]} {
+    set_io_pin_constraint -pin_names $pins -region bottom:$span
+    incr placed_south [llength $pins]
+  }
+}
+if {$placed_south != [llength $south_pins]} {
+  error "floorplan: $placed_south of [llength $south_pins] south pins given a gap"
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 # Cut rows around the macros and insert taps

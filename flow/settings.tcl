@@ -27,6 +27,10 @@ set clock_layers met3-met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
+# South-row gap, counted from the west, under the middle of the channel's
+# logic: clk_core enters there and its trunk rises through it
+set clock_gap 2
+
 # Scan chains, split by clock domain
 set scan_chains 16
 set line_scan_chains 2
@@ -35,6 +39,46 @@ set line_scan_chains 2
 set place_density 0.70
 
 # Clock tree
+# clk_core runs through a trunk of its own: a root inverter at the pin, hub
+# inverters at the top of the riser, and tap buffers along the channel and in
+# the strips, below which the builder makes the trees. The root and hubs
+# carry the largest loads, where a clkinv_16 stage takes about 0.3 ns at the
+# slow corner against 0.4 ns for a clkbuf_16, and their two inversions
+# cancel. The relay, feeders and taps are clkbuf_16, so every tap keeps the
+# clock's sense. The builder's cells are inverters for the same speed, in
+# three sizes so that it can even out the loads. clk_line keeps the
+# builder's own tree.
+set clock_root_cell sky130_fd_sc_hd__clkinv_16
+set clock_hub_cell sky130_fd_sc_hd__clkinv_16
+set clock_feeder_cell sky130_fd_sc_hd__clkbuf_16
+set clock_tap_cell sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set clock_tap_sinks 650
+set clock_tap_span 450
+set clock_tap_least 40
+set clock_hub_span 600
+set clock_hub_stops 5
+set clock_relay_cell sky130_fd_sc_hd__clkbuf_16
+set clock_relay_distance 1000
+
+# Padding in front of early taps, with each cell's delay at the slow corner,
+# and the smaller tap buffers that take up the rest
+set clock_pads {
+  {sky130_fd_sc_hd__clkbuf_16 0.20}
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.40}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.55}
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 0.85}
+}
+set clock_tap_smaller {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set clock_balance 0.04
+
+# Next smaller size of each clock cell, for nets near the slew limit
+set clock_cell_smaller {
+  sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8
+  sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+}
+
 # Skew is bounded, since the tree builder otherwise spends it on timing.
 set clock_max_skew 0.10
 set clock_buffer sky130_fd_sc_hd__clkbuf_4
