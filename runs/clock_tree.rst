@@ -102,8 +102,10 @@ setup 0.08 ns worse than before where sign-off reads it 0.06 ns better, and
 both meet it. Detailed routing ended with 0 violations in
 both, and no slew, load or fanout violation remains after the ECO. The
 floorplan check passes on the placed design, and its scan chain check also
-passes on the routed DEF: sixteen chains hold all 12,024 scan flops. The
-new pin rule was seen to fail on the old layout, with all 37 south pins
+passes on the routed DEF: sixteen chains hold all 12,024 scan flops, and
+the shift simulation of the routed netlist (``make scan-sim``) passed on
+all sixteen. The flow's routed-layout check (``make check-flow``) passed.
+The new pin rule was seen to fail on the old layout, with all 37 south pins
 reported outside the gaps.
 
 The builder's own report of its tree gave 4.27 to 4.35 ns from the old pin.
