@@ -102,6 +102,30 @@ proc release_cells {locked} {
   }
 }
 
+# Add the cells that may give way to the named ones
+# The frozen rows are packed, and with every other cell locked the wider
+# cells found room only a median 30 um away (up to 250 um), which broke
+# setup by 6 ns. Combinational neighbours may therefore give way by a few
+# microns. Flops, the clock tree, taps, diodes and macros stay locked.
+proc with_neighbours {movable} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getName] in [list $::diode_cell $::tap_cell]} {
+      continue
+    }
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_driver 1
+      }
+    }
+    if {!$clock_driver} {
+      dict set movable [$inst getName] 1
+    }
+  }
+  return $movable
+}
+
 # Route the changed nets, then repair antennas and route again
 # Rerouted long nets can break antenna rules again, and a route that leaves
 # violations goes on from its wires, so both repeat up to four rounds.
@@ -176,26 +200,8 @@ foreach name [split_xor3 $kinds $changes] {
 }
 global_connect
 
-# Place the changed cells
-# The frozen rows are packed, and with every other cell locked the wider
-# cells found room only a median 30 um away (up to 250 um), which broke
-# setup by 6 ns. Combinational neighbours may therefore give way by a few
-# microns. Flops, the clock tree, taps, diodes and macros stay locked.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] || [[$inst getMaster] getName] in [list $diode_cell $tap_cell]} {
-    continue
-  }
-  set clock_driver 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_driver 1
-    }
-  }
-  if {!$clock_driver} {
-    dict set movable [$inst getName] 1
-  }
-}
-set locked [lock_cells $movable]
+# Place the changed cells, their neighbours giving way
+set locked [lock_cells [with_neighbours $movable]]
 detailed_placement
 release_cells $locked
 check_placement -verbose
@@ -224,25 +230,51 @@ proc worst_slack {delay} {
 }
 
 # Repair timing and limits on the updated kit
-# Setup is repaired to 50 ps past zero, the spread seen between an ECO's
-# extraction and sign-off, and hold only where it fails, since the frozen
-# layout meets it. The repair may size cells and add buffers but neither
-# moves nor removes cells, and detailed placement then moves only the new
-# and resized ones. New nets are timed on estimates until they are routed,
-# so a round that leaves anything broken is followed by another.
-set setup_target 0.05
+# Setup is repaired where it fails, by sizing alone, and aims 0.25 ns past
+# zero, since routing the sized cells took back up to 0.17 ns of what the
+# repair saw. Hold is repaired only where it fails, since the frozen layout
+# meets it. Only new and resized cells move in detailed placement: letting
+# neighbours give way here too rerouted some 300 nets for a repair of
+# three, and setup fell by half a nanosecond. New nets are timed on
+# estimates until they are routed, so a round that leaves anything broken
+# is followed by another, up to four.
+set setup_aim 0.25
 set clock_sized 0
+
+# Check slew against the limit less the spread to sign-off
+# Sign-off's extraction read up to 7% more slew than this one on 37 pins
+# that met the limit here, so the repair counts and mends slew against the
+# SDC's limit less 7%, and the limit is set back for the reports.
+set slew_limit [sta::max_slew_check_limit]
+set repair_slew_limit [expr {0.93 * $slew_limit}]
+puts [format "eco_kit: slew repaired to %.3f ns against a limit of %.3f ns" $repair_slew_limit $slew_limit]
+foreach mode {func shift flow} {
+  set_mode $mode
+  set_max_transition $repair_slew_limit [current_design]
+}
+set_mode func
+
+# Price area low against slack
+# Cell area hardly counts in an ECO on a core with room, and at the default
+# price setup repair took back every step on a 58 ps miss. The default is
+# set again after the repair, since the database keeps the setting.
+set_opt_config -area_per_period 20
+
+# Keep the weakest buffers out of the repair
+# A buf_1 that limit repair put on a late path cost 0.16 ns of setup, and
+# setup repair, sizing alone, left it in place.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 for {set round 1} {1} {incr round} {
   lassign [count_limit_violators] limits clock_limits
   set setup [worst_slack max]
   set hold [worst_slack min]
   puts [format "eco_kit: repair round %d: %d limit violations, %d on clock nets, worst setup %.3f ns, worst hold %.3f ns" \
     $round $limits $clock_limits $setup $hold]
-  if {!$limits && !($clock_limits && !$clock_sized) && $setup >= $setup_target && $hold >= 0} {
+  if {!$limits && !($clock_limits && !$clock_sized) && $setup >= 0 && $hold >= 0} {
     break
   }
-  if {$round > 3} {
-    puts "eco_kit: repair left violations after three rounds"
+  if {$round > 4} {
+    puts "eco_kit: repair left violations after four rounds"
     break
   }
   set before [net_pins]
@@ -258,10 +290,12 @@ for {set round 1} {1} {incr round} {
     set clock_sized 1
   }
   if {$limits} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design -cap_margin $cap_margin
   }
-  if {[worst_slack max] < $setup_target} {
-    repair_timing -setup -setup_margin $setup_target -skip_cell_moves -skip_remap -skip_buffer_removal
+  # Size cells alone for setup: buffering on extracted wires was taken back
+  # by the repair's own timing in full, every step with it.
+  if {[worst_slack max] < 0} {
+    repair_timing -setup -setup_margin $setup_aim -sequence size
   }
   if {[worst_slack min] < 0} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
@@ -297,6 +331,14 @@ for {set round 1} {1} {incr round} {
   extract_scenes $::env(WORK)/repaired
   report_scene_slack $::env(REPORTS)/eco_kit_slack_repair$round.rpt
 }
+
+set_opt_config -area_per_period 1.2
+foreach mode {func shift flow} {
+  set_mode $mode
+  set_max_transition $slew_limit [current_design]
+}
+set_mode func
+unset_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 
 # Fill the rows again
 # Fill goes in after the route here, so check the route with it and route
