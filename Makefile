@@ -242,6 +242,13 @@ release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-eco
 
+# Congestion map at global route for runs/
+.PHONY: congestion-picture
+congestion-picture: $(call layout_db,9_route_global) flow/congestion_picture.tcl
+	DEF=$(BUILD)/layout/9_route_global.def IMAGE=$(abspath $(BUILD))/$(TOP)_congestion_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/congestion_picture.tcl
+	convert $(BUILD)/$(TOP)_congestion_full.png -resize 720x -colors 64 runs/$(TOP)_congestion.png
+
 # Small picture of the routed layout for runs/ and the README
 .PHONY: routed-picture
 routed-picture: $(FINAL)/$(TOP).def flow/picture.tcl
