@@ -165,9 +165,15 @@ Memories
      - per circuit: head, tail and flags in bank 0; queued EOF cells and
        threshold in bank 1
 
-The macros give read data after the falling edge, about 0.45 ns after it at
-the slow corner with the 10% derate that their typical-only view takes. A
-read therefore takes one cycle into a register. Port 0 of every macro faces
+The macros give read data after the falling edge. The kit has a typical
+Liberty view of them only, so the flow derives the slow and fast views from
+it, scaling every delay, slew and constraint table by the largest delay
+ratio of four kit cells at the slow corner (2.67) and the smallest at the
+fast one (0.58). On top of that the SDC derates the macros by 10%. Read
+data then leaves about 1.2 ns after the falling edge at the slow corner, and
+a read takes one cycle into a register. Every SRAM timing figure rests on
+these derived views, and the SRAM power on the 6 mW of the specification,
+so both are estimates. Port 0 of every macro faces
 the die edge and passes through a register stage in the edge strip, which
 adds one cycle each way; port 1 faces the channel.
 
