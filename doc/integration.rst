@@ -37,9 +37,11 @@ met2.
        gap between the fourth and fifth
      - scheduler
    * - south
-     - ``clk_core`` at the centre; ``rst_core_n``, ``rst_line_n``,
-       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-       within 250 um of it
+     - ``clk_core``, ``rst_core_n``, ``rst_line_n``, ``test_mode`` and
+       ``scan_en`` under the gap between the third and fourth SRAM of the
+       south row from the west; ``scan_in[15:0]`` and ``scan_out[15:0]``
+       under the other three gaps, the line clock's chains under the
+       westmost
      - reset, tester
 
 Every port is registered inside the block next to its pin. No data port
