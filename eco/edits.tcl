@@ -55,6 +55,9 @@ proc swap_drives {kinds log} {
     if {![dict exists $kinds $master] || [dict get $kinds $master] ne "drive"} {
       continue
     }
+    if {[$inst isDoNotTouch]} {
+      error "eco_kit: [$inst getName] ($master) is banned and dont_touch"
+    }
     regexp {^(.*)_([0-9]+)$} $master -> family drive
     set larger ""
     foreach size {0 1 2 4 8 12 16} {
@@ -204,6 +207,10 @@ proc size_clock_drivers {log} {
   set resized {}
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} {
+      puts "eco_kit: clock driver $name ($master) over its limit is dont_touch, left as it is"
+      continue
+    }
     if {![regexp {^(sky130_fd_sc_hd__(?:clkbuf|clkinv|buf|inv))_([0-9]+)$} $master -> family drive]} {
       puts "eco_kit: clock driver $name ($master) over its limit is no buffer, left as it is"
       continue
