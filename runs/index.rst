@@ -68,3 +68,53 @@ Each run has a record of its own in this folder.
      - 0
      - 0.832
      - eco_kit_update.rst
+   * - installed kit, SRAM corner views, stock clock tree
+     - c7e0850
+     - GDS, sign-off timing
+     - +0.320
+     - 0
+     - +0.105
+     - 
+     - 0
+     - 0.856
+     - installed_kit.rst
+   * - designed clock tree, south pins in the gaps
+     - 0f6437b
+     - GDS, sign-off timing
+     - +0.480
+     - 0
+     - +0.096
+     - 4 edges
+     - 0
+     - 0.862
+     - clock_tree.rst
+   * - mutant survivors, test-mode run
+     - daa12b7
+     - testbench, sign-off function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst
+   * - whole sign-off on the installed kit, SIGNOFF PASS
+     - 0f6437b
+     - GDS, sign-off
+     - +0.480
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 0.862
+     - signoff_installed_kit.rst
+   * - hand-off views and integration trial
+     - 5b05c2e
+     - views, trial top routed
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - handoff.rst
