@@ -56,10 +56,10 @@ the framers, asynchronous to ``clk_core``. In scan shift both run at 25 MHz
 from the tester. The block has a balanced tree on each clock, so you bring
 each clock to its pin with no tree of yours inside the outline. The
 insertion table of the views gives the tree's mean delay from the clock pin
-to the registers, and each Liberty model its range. In the last ECO layout
-it is 3.65 ns on ``clk_core`` and 1.21 ns on ``clk_line`` at the slow
-corner, 2.04 and 0.70 ns at the typical and 1.38 and 0.49 ns at the fast
-corner; take the figures from the table of the views you use.
+to the registers, and each Liberty model its range. In the released ECO
+layout it is 2.92 ns on ``clk_core`` and 1.28 ns on ``clk_line`` at the
+slow corner, 1.65 and 0.75 ns at the typical and 1.11 and 0.53 ns at the
+fast corner. Take the figures from the table of the views you use.
 
 Both resets are asynchronous and active low, and both clocks must run while
 either is asserted. Each is released into its domain through a two-flop

@@ -181,3 +181,35 @@ What was not run
 * DRC, LVS and a GDS of the trial top, the shift mode at the top (the models
   hold the func mode only), and the views in any tool but the open ones and
   the layout tool.
+
+Rerun on the signed-off layouts
+-------------------------------
+
+The views were built again from the frozen layout of commit 0f6437b and its
+ECO (the layouts of signoff_installed_kit.rst and eco_kit_update.rst), with
+``make -j4 check-handoff handoff-trial THREADS=1`` (6 minutes). Every view
+loaded, and the trial top routed with no router violation and both supplies
+joined, for both sets. At the top every port is timed as flat and none
+misses. The ECO set's port slacks at the slow corner, top against flat
+(ns):
+
+::
+
+    ss_100C_1v60  east outputs   2.145  1.765  -0.391 to -0.319  1.194  1.165  -0.037 to -0.004
+    ss_100C_1v60  north outputs  1.817  1.525  -0.305 to -0.290  1.968  1.927  -0.053 to -0.040
+    ss_100C_1v60  north inputs   2.373  2.604  +0.218 to +0.233  0.837  0.901  +0.063 to +0.075
+    ss_100C_1v60  resets         5.602  7.256  +1.256 to +1.654  untimed
+
+The comparison of the SDC views with the project's SDC fails on both sets:
+
+::
+
+    compare: func ss_100C_1v60: 330 port slacks, largest difference 12.2 ps, allowed 13.1 ps
+    compare: FAIL func ss_100C_1v60: the reference register lies 11.0 ps from the mean
+    compare: FAIL 4 faults in the view's SDC against the project's
+
+The port slacks agree within what the reference registers allow, but with
+the designed clock tree no register lies within 10 ps of the mean arrival
+at all three corners at once. The nearest, which the views name, lies 11 ps
+from it at two corners, so the check's bound of 10 ps is missed by 1 ps on
+both sets. It stands open in signoff/pending.
