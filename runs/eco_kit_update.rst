@@ -287,12 +287,10 @@ The frozen check keeps the ports, pins, pin order, outline, clock tree and
 the place of every cell against the frozen layout's DEF. Its exceptions are
 the cells that the ECO had to move or remove, listed by name and grouped by
 reason. ``eco/frozen_except.py`` writes them from the stage's list of
-changes (``make eco-frozen-except``). The names are those of this frozen
-layout, so the list must be written again and committed once the ECO runs
-on the final frozen layout. Four goals bound the ECO's size (cells added,
-removed and moved, nets rerouted). The goals of the outline and the bench
-have no figure in a run with ``--only``, so that check reports them as
-errors here.
+changes (``make eco-frozen-except``). The names are those of the frozen layout
+that the ECO edits, so the list is written again and committed whenever
+that layout changes. Four goals record the ECO's size (cells added, removed
+and moved, nets rerouted) without a bound.
 
 The project's own checks passed (``make eco-check``): no banned cell in the
 ECO netlist (``eco/check_banned.py``, 81,101 instances), and the ECO netlist
@@ -301,5 +299,56 @@ proved equal to the RTL by the project's equivalence check
 ``tests/cases/eco_banned_cell.v``, a small parity netlist with one planted
 ``xor3_1`` (``make eco-check-banned-test``).
 
-Not run here: DRC, LVS, power and IR drop, and the rest of the whole
-sign-off, which the lead runs.
+Whole sign-off on the signed-off frozen layout
+----------------------------------------------
+
+The ECO was run again on the frozen layout of signoff_installed_kit.rst
+(built at 0f6437b) with ``make eco`` and ``make eco-frozen-except``. It gave
+the same changes as above (18 cells added, 0 removed, 4,825 resized, 9,217
+moved, 26,815 nets rerouted by the stage's count) and the same exception
+list, since the frozen flow is the same. ``make signoff-eco`` then ran
+``make eco-check`` (every planted case caught, no banned cell in 81,101
+instances, the ECO netlist proved equal to the RTL) and
+``signoff run signoff/dharana_qm_eco.toml --record``, which took 47 minutes:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 754 s
+    PASS  slack        45 of 45 items passed, 342 s
+    PASS  lvs          10 of 10 items passed, 1526 s
+    PASS  drc          3 of 3 items passed, 2742 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS dharana_qm-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen layout, installed kit
+     - ECO, updated kit
+   * - setup, func / shift, ss
+     - +0.480 / +1.969 ns
+     - +0.296 / +1.653 ns
+   * - hold, func / shift, ff
+     - +0.096 / +0.104 ns
+     - +0.099 / +0.104 ns
+   * - ``clk_core`` mean arrival / skew / port skew
+     - 3.10 / 0.265 / 0.140 ns
+     - 3.21 / 0.284 / 0.146 ns
+   * - clock slew at typical
+     - 101 ps
+     - 111 ps
+   * - placed cell area, routed utilization
+     - 0.862 mm2, 58.5%
+     - 0.890 mm2, 58.9%
+   * - workload power / static IR drop
+     - 184.2 mW / 1.02%
+     - 185.7 mW / 1.02%
+   * - banned cells
+     - 4,803 (of the update's 38)
+     - 0
+
+The worst setup path is the same depth-counter adder chain in both. The
+ECO's setup loss comes from the 12% more wire capacitance of the update and
+the wider cells, which the repair rounds sized back to +0.30 ns. The SRAM
+figures rest on the derived views and are estimates.

@@ -118,3 +118,13 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - handoff.rst
+   * - kit-update ECO, whole sign-off, SIGNOFF PASS
+     - 8872aa2
+     - ECO on the routed database, sign-off
+     - +0.296
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 0.890
+     - eco_kit_update.rst
