@@ -128,3 +128,13 @@ Each run has a record of its own in this folder.
      - 0
      - 0.890
      - eco_kit_update.rst
+   * - release bars on both, SIGNOFF PASS
+     - babe539
+     - release
+     - +0.480 / +0.296
+     - 0
+     - +0.096 / +0.099
+     - 
+     - 0
+     - 0.862 / 0.890
+     - release.rst
