@@ -234,7 +234,7 @@ signoff-frozen: $(FINAL)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco: $(ECO_FINAL)/$(TOP).gds
-	$(MAKE) eco-check
+	$(MAKE) eco-check sram-paths-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release bars on both, after a whole sign-off

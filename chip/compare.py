@@ -63,36 +63,57 @@ def same_timing(reference, other, label):
     return faults
 
 
-def reference_gaps(path):
-    """Return {corner: largest distance in ns of a reference register from its clock's mean arrival}."""
+def view_means(path):
+    """Return {clock: mean register arrival in ns} that an SDC view counts its budgets from."""
     with open(path) as sdc:
         text = sdc.read()
-    order = re.search(r"^# at every corner \(([^)]*)\):$", text, re.M)
-    notes = re.findall(r"^# (\w+): mean register arrival ([-\d./ ]+) ns, this register ([-\d./ ]+) ns$", text, re.M)
-    if not order or not notes:
-        sys.exit(f"compare: FAIL {path} names no reference register")
-    corners = order.group(1).split(" / ")
-    gaps = dict.fromkeys(corners, 0.0)
-    for _, means, arrivals in notes:
-        for corner, mean, arrival in zip(corners, means.split(" / "), arrivals.split(" / ")):
-            gaps[corner] = max(gaps[corner], abs(float(arrival) - float(mean)))
-    return gaps
+    notes = re.findall(r"^# (\w+): mean register arrival ([-\d.]+) ns, early ([-\d.]+) ns, late ([-\d.]+) ns, \d+ registers$",
+                       text, re.M)
+    if not notes:
+        sys.exit(f"compare: FAIL {path} names no mean clock arrival")
+    return {clock: float(mean) for clock, mean, _, _ in notes}
+
+
+def measured_means(path):
+    """Return {clock: mean register arrival in ns} that the project's SDC counted from in the flat session."""
+    try:
+        with open(path) as table:
+            means = {clock: float(mean) for clock, mean in (line.split() for line in table if line.strip())}
+    except (OSError, ValueError) as error:
+        sys.exit(f"compare: FAIL no mean clock arrival from the flat session in {path}: {error}")
+    if not means:
+        sys.exit(f"compare: FAIL {path} holds no mean clock arrival")
+    return means
+
+
+def mean_gap(view, measured, label):
+    """Return the largest distance in ns of a view's mean arrival from the measured one, and the faults."""
+    faults = []
+    gap = 0.0
+    for clock in sorted(set(view) | set(measured)):
+        if clock not in view or clock not in measured:
+            faults.append(f"{label}: {clock} has a mean arrival in one of the view and the flat session only")
+            continue
+        gap = max(gap, abs(view[clock] - measured[clock]))
+    return gap, faults
 
 
 def compare_views(arguments):
     faults = []
     largest = 0.0
     for mode in arguments.modes:
-        gaps = reference_gaps(f"{arguments.views}/{arguments.top}_{mode}.sdc")
         for corner in arguments.corners:
             label = f"{mode} {corner}"
-            if gaps[corner] > arguments.largest_gap:
-                faults.append(f"{label}: the reference register lies {gaps[corner] * 1000:.1f} ps from the mean")
+            gap, mean_faults = mean_gap(view_means(f"{arguments.views}/{arguments.top}_{mode}_{corner}.sdc"),
+                                        measured_means(f"{arguments.dir}/project_{mode}_{corner}.tsv.clocks"), label)
+            faults += mean_faults
+            if gap > arguments.largest_gap:
+                faults.append(f"{label}: the view counts from {gap * 1000:.1f} ps off the measured mean arrival")
 
-            # A port's slack moves by the reference register's distance
-            # from the mean, derated by up to 10%; the sign-off's own pick at
-            # one corner and the rounding of the tables take the last picosecond.
-            tolerance = 1.1 * gaps[corner] + 0.001
+            # A port's slack moves by the view's distance from the mean,
+            # derated by up to 10%; the sign-off's own register pick at one
+            # corner and the rounding of the tables take the last picosecond.
+            tolerance = 1.1 * gap + 0.001
             project = read_slacks(f"{arguments.dir}/project_{mode}_{corner}.tsv")
             view = read_slacks(f"{arguments.dir}/view_{mode}_{corner}.tsv")
             faults += same_timing(project, view, label)
@@ -114,7 +135,7 @@ def compare_views(arguments):
     if faults:
         sys.exit(f"compare: FAIL {len(faults)} faults in the view's SDC against the project's")
     print(f"compare: the views' SDC times every port as the project's SDC does, within {largest * 1000:.1f} ps, "
-          f"as its reference registers allow")
+          f"as their mean arrivals allow")
 
 
 def compare_trial(arguments):
@@ -165,9 +186,9 @@ views.add_argument("--views", required=True)
 views.add_argument("--top", required=True)
 views.add_argument("--modes", nargs="+", required=True)
 views.add_argument("--corners", nargs="+", required=True)
-# The sign-off's one-corner sessions each pick the register nearest the
-# mean at that corner, the view names the one nearest at all three. A view
-# whose register lies further off than this would shift every budget.
+# The sign-off's one-corner sessions each count from the register nearest
+# the mean at that corner, the view from the mean written as a number. A
+# view whose number lies further off than this would shift every budget.
 views.add_argument("--largest-gap", type=float, default=0.010)
 trial = commands.add_parser("trial", help="the trial top with the block's model against the flat block")
 trial.add_argument("--flat", required=True)

@@ -40,5 +40,18 @@ foreach clock [all_clocks] {
 report_worst_slack -max
 report_worst_slack -min
 
+# Record the mean clock arrival that the project's SDC counts from
+# The helper measures it in this session's one corner; the SDC views have
+# it written in as a number, which the view check compares with this.
+if {[info commands mean_clock_arrival] ne ""} {
+  set clocks [open $::env(REPORT).clocks w]
+  foreach clock {clk_core clk_line} {
+    set mean [mean_clock_arrival $clock]
+    puts $clocks [format "%s %.6f" $clock $mean]
+    puts [format "flat: %s mean register arrival %.4f ns" $clock $mean]
+  }
+  close $clocks
+}
+
 source chip/port_slacks.tcl
 write_port_slacks $::env(REPORT)

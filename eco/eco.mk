@@ -52,6 +52,16 @@ equivalence-eco: $(ECO_FINAL)/$(TOP).v
 	@mkdir -p $(ECO)/logs
 	TOP=$(TOP) NETLIST=$< STAGES=$(BUILD)/synth/stages WORK=$(ECO)/equivalence $(EQUIVALENCE) 2>&1 | tee $(ECO)/logs/equivalence.log
 
+# Worst paths from and into the SRAMs on the ECO layout
+# The updated kit's cells at the slow and fast corners, with the ECO's own
+# extraction on the updated rules.
+.PHONY: sram-paths-eco
+sram-paths-eco: $(ECO_FINAL)/$(TOP).def $(ECO_KIT_FILES)
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	INPUT=$(ECO_FINAL)/$(TOP).odb SPEF_STEM=$(ECO_FINAL)/$(TOP) REPORTS=$(ECO)/reports \
+	  LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \
+	  $(LAYOUT) flow/report_sram.tcl 2>&1 | tee $(ECO)/logs/sram_paths.log
+
 # The ECO's own checks, with the tests of its scripts
 eco-check: eco-tests eco-check-banned equivalence-eco
 eco-tests: eco-kit-test eco-check-banned-test eco-tristate-test eco-edits-test

@@ -40,13 +40,13 @@ corner_cells = $($(1)_kit)/sky130_fd_sc_hd__$(2).lib
 corner_rules = $($(1)_rules)/rules.openrcx.sky130A.$(corner_rc_$(2)).calibre
 
 view_files = $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v _insertion.tcl \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-view_scenes = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call corner_cells,$(1),$(corner)) \
-  $(corner_sram_$(corner)) $(HANDOFF)/$(1)/$(TOP)_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
+view_sdc = $(HANDOFF)/$(1)/$(TOP)_$(2)_$(3).sdc
 
 .PHONY: handoff check-handoff handoff-trial $(foreach set,$(HANDOFF_SETS),handoff-$(set) check-handoff-$(set) trial-$(set))
 handoff: $(foreach set,$(HANDOFF_SETS),handoff-$(set))
-check-handoff: $(foreach set,$(HANDOFF_SETS),check-handoff-$(set))
+check-handoff: $(foreach set,$(HANDOFF_SETS),check-handoff-$(set)) check-handoff-planted
 handoff-trial: $(foreach set,$(HANDOFF_SETS),trial-$(set))
 
 # Drop the input drivers from the models' SDC
@@ -104,26 +104,33 @@ $(HANDOFF)/$(1)/$(TOP)_insertion.tcl: $(foreach corner,$(HANDOFF_CORNERS),$(HAND
 	  echo '# midway between early and late, from an undriven edge at the clock pin.'; \
 	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/$(1)/$(corner).insertion); } > $$@
 
-# Constraints by mode, resolved at every corner
-$(addprefix $(HANDOFF)/$(1)/$(TOP)_,$(addsuffix .sdc,$(HANDOFF_MODES))): $(HANDOFF)/$(1)/$(TOP)_%.sdc: \
-  $(HANDOFF)/stamps/$(1).sha $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).spef)
+endef
+
+# Constraints of one mode at one corner
+# Each is written in a session of its own with that corner alone loaded,
+# and counts every budget from the mean clock arrival measured there.
+define sdc_rule
+$(call view_sdc,$(1),$(2),$(3)): $(HANDOFF)/stamps/$(1).sha $(HANDOFF)/$(1)/$(TOP)_$(3).spef flow/handoff_sdc.tcl
 	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
-	INPUT=$($(1)_layout)/$(TOP).odb MODE=$$* SCENES="$(call view_scenes,$(1))" SDC_VIEW=$$@ \
-	  bash -c 'time $$(LAYOUT) flow/handoff.tcl' 2>&1 | tee $(HANDOFF)/logs/$(1)_$$*_sdc.log
+	INPUT=$($(1)_layout)/$(TOP).odb MODE=$(2) CORNER=$(3) CORNER_LIB=$(call corner_cells,$(1),$(3)) \
+	  CORNER_SRAM_LIB=$(corner_sram_$(3)) SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef SDC_VIEW=$$@ \
+	  bash -c 'time $$(LAYOUT) flow/handoff_sdc.tcl' 2>&1 | tee $(HANDOFF)/logs/$(1)_$(2)_$(3)_sdc.log
 endef
 
 $(foreach set,$(HANDOFF_SETS),$(eval $(call view_rules,$(set))))
+$(foreach set,$(HANDOFF_SETS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call sdc_rule,$(set),$(mode),$(corner))))))
 
 # Flat port timing of a set's netlist and SPEF
 # One session per mode and corner, with the project's SDC through the
 # sign-off command's helper as sign-off reads it, or with the view's own.
 define flat_rule
 $(HANDOFF)/check/$(1)/$(2)_$(3)_$(4).tsv: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(4).spef \
-  $(if $(filter view,$(2)),$(HANDOFF)/$(1)/$(TOP)_$(3).sdc,$(SDC)) chip/flat.tcl chip/port_slacks.tcl
+  $(if $(filter view,$(2)),$(call view_sdc,$(1),$(3),$(4)),$(SDC)) chip/flat.tcl chip/port_slacks.tcl
 	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
 	@echo "check-handoff: $(1) netlist, $(3) mode at $(4) with the $(2) SDC"
 	CELL_LIB=$(call corner_cells,$(1),$(4)) SRAM_LIB=$(corner_sram_$(4)) NETLIST=$(HANDOFF)/$(1)/$(TOP).v \
-	  SPEF=$(HANDOFF)/$(1)/$(TOP)_$(4).spef MODE=$(3) CONSTRAINTS=$(if $(filter view,$(2)),$(HANDOFF)/$(1)/$(TOP)_$(3).sdc,$(SDC)) \
+	  SPEF=$(HANDOFF)/$(1)/$(TOP)_$(4).spef MODE=$(3) CONSTRAINTS=$(if $(filter view,$(2)),$(call view_sdc,$(1),$(3),$(4)),$(SDC)) \
 	  REPORT=$$@ $(STATIC_TIMER) chip/flat.tcl > $(HANDOFF)/logs/$(1)_flat_$(2)_$(3)_$(4).log 2>&1
 endef
 flat_tables = $(foreach kind,project view,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -161,12 +168,28 @@ endef
 define check_rules
 check-handoff-$(1): handoff-$(1) $(call flat_tables,$(1))
 	VIEWS=$(HANDOFF)/$(1) LIBERTY_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).lib)" \
-	  SDC_FILES="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP)_$(mode).sdc)" \
+	  SDC_FILES="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call view_sdc,$(1),$(mode),$(corner))))" \
 	  $(OPEN_LAYOUT) flow/check_views.tcl 2>&1 | tee $(HANDOFF)/logs/$(1)_check_views.log
 	python3 chip/compare.py views --dir $(HANDOFF)/check/$(1) --views $(HANDOFF)/$(1) --top $(TOP) \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  2>&1 | tee $(HANDOFF)/logs/$(1)_check_sdc.log
 endef
+
+# Planted faults for the view check
+# Copies of the ECO set's func view at the slow corner must fail the
+# check: one counting from a clk_core arrival 12 ps late in its budgets and
+# its header, one 5 ps late in its budgets alone, and one whose header
+# alone is 12 ps off.
+PLANTED_VIEW := $(call view_sdc,eco,func,ss_100C_1v60)
+PLANTED_TABLE := $(HANDOFF)/check/eco/project_func_ss_100C_1v60.tsv
+.PHONY: check-handoff-planted
+check-handoff-planted: $(PLANTED_VIEW) $(PLANTED_TABLE) chip/plant_view.py chip/planted_views.sh chip/compare.py
+	@export PLANTED=$(HANDOFF)/planted TOP=$(TOP) MODE=func CORNER=ss_100C_1v60 VIEW_SDC=$(PLANTED_VIEW) \
+	  PROJECT_TABLE=$(PLANTED_TABLE) STATIC_TIMER="$(STATIC_TIMER)" CELL_LIB=$(call corner_cells,eco,ss_100C_1v60) \
+	  SRAM_LIB=$(SRAM_LIB) NETLIST=$(HANDOFF)/eco/$(TOP).v SPEF=$(HANDOFF)/eco/$(TOP)_ss_100C_1v60.spef; \
+	chip/planted_views.sh late 0.012 0.012 'ps off the measured mean arrival' && \
+	chip/planted_views.sh budgets 0.005 0 'with the view.s SDC' && \
+	chip/planted_views.sh header 0 0.012 'ps off the measured mean arrival'
 
 $(foreach set,$(HANDOFF_SETS),$(foreach kind,project view,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call flat_rule,$(set),$(kind),$(mode),$(corner)))))))
