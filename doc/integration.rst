@@ -61,6 +61,41 @@ layout it is 2.92 ns on ``clk_core`` and 1.28 ns on ``clk_line`` at the
 slow corner, 1.65 and 0.75 ns at the typical and 1.11 and 0.53 ns at the
 fast corner. Take the figures from the table of the views you use.
 
+The sign-off reports a later mean arrival for the same layout, 3.21 ns on
+``clk_core`` at the slow corner, because it counts from the edge at the
+input of the SDC's ``buf_4`` driver on the clock port and extracts the
+layout with its own tool. ``make clock-parts`` measures each step from the
+one figure to the other in a session of its own, on the ECO set at the slow
+corner (build of commit 857c40e, whose ECO layout is the released one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Conditions
+     - ``clk_core``
+     - ``clk_line``
+   * - undriven edge at the pin, flow's extraction (insertion table)
+     - 2.924 ns
+     - 1.282 ns
+   * - with the ``buf_4`` driver
+     - 3.176 ns
+     - 1.381 ns
+   * - the same without the 5% derates
+     - 3.176 ns
+     - 1.381 ns
+   * - with the driver and the sign-off's extraction
+     - 3.205 ns
+     - 1.410 ns
+
+The driver accounts for 0.25 ns on ``clk_core``. About 0.16 ns of it is the
+``buf_4``'s own delay into the port net (47 fF), and the rest is the root
+inverter switching more slowly on the driver's 0.2 ns edge than on an ideal
+one. The derates move early and late arrivals by 5% each way, so the mean,
+which lies midway, does not move. The sign-off's extraction adds 0.03 ns.
+The registers see their clock at your tree's arrival at the block's clock
+pin plus the table's figure, and a slow edge at the pin adds to that, as
+the 0.09 ns of the ``buf_4``'s edge shows. Keep the edge at the pin fast.
+
 Both resets are asynchronous and active low, and both clocks must run while
 either is asserted. Each is released into its domain through a two-flop
 synchronizer, and in test mode the pins drive the registers directly.
@@ -196,9 +231,10 @@ the updated kit's cell libraries and its extraction rules.
      - parasitics extracted with the maximum (slow), nominal (typical) and
        minimum (fast) rules
      - 
-   * - ``dharana_qm_func.sdc``, ``dharana_qm_shift.sdc``
-     - the block's constraints of each mode for its netlist and SPEF,
-       generated from the project's SDC and the routed layout
+   * - ``dharana_qm_MODE_CORNER.sdc``
+     - the block's constraints of func and shift at each corner, for its
+       netlist and that corner's SPEF, generated from the project's SDC and
+       the routed layout
      - nothing; the file reads no other file
 
 Each corner's model is written in a session that has only that corner's
@@ -208,11 +244,23 @@ hides hold misses at the top, and a driving cell on the clock port would be
 counted into every arc.
 
 The project's SDC counts the budgets from the mean clock arrival through a
-helper of the sign-off tool. The SDC views have that resolved: each names
-the register whose clock arrival lies nearest the mean at all three corners
-as the reference pin of its budgets, propagates the clocks and fixes its
-mode. Its header lists the mean arrival and that register's arrival at each
-corner. Read a view on the netlist and SPEF of the same set.
+helper of the sign-off tool, which names the register nearest the mean as
+the reference pin of every budget. The timer takes that pin's arrival late
+(5% derated up) for a maximum delay and early for a minimum one. The SDC
+views have this resolved into numbers. Each is written for one mode at one
+corner, in a session that has only that corner's libraries and SPEF
+loaded, and adds the mean early or late arrival of the clock's registers
+to every input delay and takes it off every output delay. It also
+propagates the clocks and fixes its mode, and its header lists the mean,
+early and late arrival of each clock. Load the view of each corner with
+that corner's libraries and SPEF of the same set, one corner to a session
+or each in the scene of its corner, for example::
+
+    read_liberty sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty dharana_qm_ss_100C_1v60.lib
+    ...
+    read_spef dharana_qm_ss_100C_1v60.spef
+    read_sdc dharana_qm_func_ss_100C_1v60.sdc
 
 SRAM figures
 ------------
@@ -231,12 +279,18 @@ Checking the views
 ``make check-handoff`` loads the abstract, the three models, the insertion
 table and the SDC views in the open tools and compares their pins. It then
 times the netlist with each SPEF in a session of its own, once with the
-project's SDC as sign-off reads it and once with the SDC view, at every
-mode and corner. The two must time the same ports and give each the same
-setup and hold slack, within what the view's reference register allows by
-its distance from the mean (up to 10 ps, 1.1 times that distance plus 1 ps).
-Sign-off picks its register afresh at each corner, nearer the mean; in the
-last run the two SDCs agreed within 4.6 ps.
+project's SDC as sign-off reads it and once with the SDC view of that mode
+and corner. The mean arrival in the view's header must lie within 10 ps of
+the mean that the helper measures in the session with the project's SDC,
+and the two must time the same ports and give each the same setup and hold
+slack, within 1.1 times the distance of the two means plus 1 ps. The
+helper counts from a register, the view from the mean itself, and in the
+last run (runs/handoff.rst) the two SDCs agreed within 0.7 ps at every mode
+and corner on both sets. The check is also run on three altered copies of
+the ECO set's func view at the slow corner, and fails on each as it must:
+one counts from a ``clk_core`` arrival 12 ps late in its budgets and its
+header, one 5 ps late in its budgets alone, and one has only its header
+12 ps off.
 
 The SPEF views are the flow's extraction. Sign-off extracts the layout
 afresh with its own tool, so its port slacks differ from those of the SPEF

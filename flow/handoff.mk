@@ -175,6 +175,27 @@ check-handoff-$(1): handoff-$(1) $(call flat_tables,$(1))
 	  2>&1 | tee $(HANDOFF)/logs/$(1)_check_sdc.log
 endef
 
+# Parts of the clock insertion delay
+# The insertion table counts from an undriven edge at the clock pin and
+# with the flow's extraction, the sign-off from the SDC's driver and its own
+# extraction. Each step from one to the other is measured in a session of
+# its own at the slow corner, on the ECO set; SIGNOFF_PARASITICS names the
+# SPEF that the ECO's sign-off extracted.
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)-eco/parasitics/ss_100C_1v60.spef
+CLOCK_PARTS := $(HANDOFF)/clock_parts
+clock_part = CELL_LIB=$(call corner_cells,eco,ss_100C_1v60) SRAM_LIB=$(SRAM_LIB) NETLIST=$(HANDOFF)/eco/$(TOP).v TOP=$(TOP) \
+  LABEL='$(1)' CONSTRAINTS=$(2) SPEF=$(3) DERATE=$(4) REPORT=$(CLOCK_PARTS)/$(5).tsv \
+  $(STATIC_TIMER) chip/clock_parts.tcl > $(CLOCK_PARTS)/$(5).log 2>&1
+.PHONY: clock-parts
+clock-parts: $(HANDOFF)/eco/$(TOP).v $(HANDOFF)/eco/$(TOP)_ss_100C_1v60.spef $(MODEL_SDC) chip/clock_parts.tcl
+	@test -f $(SIGNOFF_PARASITICS) || { echo "clock-parts: FAIL no sign-off parasitics at $(SIGNOFF_PARASITICS)"; exit 1; }
+	@mkdir -p $(CLOCK_PARTS)
+	$(call clock_part,no driver and the flow extraction: the insertion table,$(MODEL_SDC),$(HANDOFF)/eco/$(TOP)_ss_100C_1v60.spef,1,1_model)
+	$(call clock_part,the SDC buf_4 driver on the clock port,$(SDC),$(HANDOFF)/eco/$(TOP)_ss_100C_1v60.spef,1,2_driver)
+	$(call clock_part,the same without the 5% derates,$(SDC),$(HANDOFF)/eco/$(TOP)_ss_100C_1v60.spef,0,3_no_derate)
+	$(call clock_part,the driver and the sign-off extraction,$(SDC),$(SIGNOFF_PARASITICS),1,4_signoff)
+	@{ printf 'step\tclk_core\tclk_line\n'; cat $(CLOCK_PARTS)/[1-4]_*.tsv; } | tee $(CLOCK_PARTS)/table.tsv
+
 # Planted faults for the view check
 # Copies of the ECO set's func view at the slow corner must fail the
 # check: one counting from a clk_core arrival 12 ps late in its budgets and
