@@ -183,6 +183,7 @@ outline: $(call layout_db,5_stitch) $(call layout_db,7_place)
 
 include flow/handoff.mk
 include eco/eco.mk
+include flow/power.mk
 
 clean:
 	rm -rf $(BUILD)

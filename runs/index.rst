@@ -138,3 +138,13 @@ Each run has a record of its own in this folder.
      - 0
      - 0.862 / 0.890
      - release.rst
+   * - power split of release 1.0 by unit and class
+     - 857c40e
+     - sign-off power reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.862
+     - power_1_0.rst
