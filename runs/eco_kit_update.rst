@@ -352,3 +352,41 @@ The worst setup path is the same depth-counter adder chain in both. The
 ECO's setup loss comes from the 12% more wire capacitance of the update and
 the wider cells, which the repair rounds sized back to +0.30 ns. The SRAM
 figures rest on the derived views and are estimates.
+
+SRAM paths on the ECO layout
+----------------------------
+
+``make sram-paths-eco`` now runs in ``signoff-eco``. It times the ECO layout
+with the updated kit's cells at the slow and fast corners and with the ECO's
+own extraction on the updated rules. In the clean ``make signoff`` at
+857c40e (release.rst) it gave, beside the frozen layout's ``make
+sram-paths`` of the same run (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Frozen, installed kit
+     - ECO, updated kit
+   * - read, setup at ss (from ``dout1``)
+     - +0.691
+     - +0.584
+   * - write, setup at ss (into ``addr1``)
+     - +1.456
+     - +1.196
+   * - read, hold at ff
+     - +5.262
+     - +5.267
+   * - write, hold at ff (into ``din0``)
+     - +0.174
+     - +0.175
+
+::
+
+    report_sram: func_slow setup from SRAM   0.584 ns  u_link_mem.u_link_ram0.u_macro/dout1[21] -> u_pushout.current_q[5]$_DFF_P_/D
+    report_sram: func_slow setup into SRAM   1.196 ns  u_pushout.first_read_q$_DFFE_PP_/Q -> u_link_mem.u_link_ram4.u_macro/addr1[7]
+    report_sram: func_fast hold  into SRAM   0.175 ns  u_link_mem.u_link_ram3.g_port0_stage.write_data_q[23]$_DFF_P_/Q -> u_link_mem.u_link_ram3.u_macro/din0[23]
+
+The worst read is the push-out walk from a link SRAM's second port, as on
+the frozen layout, and it loses 0.11 ns to the update's wire capacitance.
+The SRAM views are derived by scaling, so these figures are estimates.

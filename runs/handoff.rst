@@ -212,4 +212,56 @@ The port slacks agree within what the reference registers allow, but with
 the designed clock tree no register lies within 10 ps of the mean arrival
 at all three corners at once. The nearest, which the views name, lies 11 ps
 from it at two corners, so the check's bound of 10 ps is missed by 1 ps on
-both sets. It stands open in signoff/pending.
+both sets. It stood open in signoff/pending until the views below.
+
+SDC views from the mean arrival
+-------------------------------
+
+The views now carry the mean arrival itself. flow/handoff_sdc.tcl writes
+one SDC for each mode and corner, in a session with only that corner's
+libraries and SPEF loaded. It measures the mean early and late clock
+arrival of each clock's rising-edge registers (SRAMs and clock gates left
+out, as the sign-off's helper does), stops unless their midpoint equals the
+helper's mean within 0.1 ps, and writes the late arrival into every -max
+budget and the early one into every -min budget. A reference pin's arrival
+is taken late for a maximum delay and early for a minimum one, which a
+first comparison of the slacks with and without one showed at every port
+(3.2284 and 2.9209 ns on ``clk_core`` of the frozen layout at ss, 5% each
+way of its mean of 3.0747 ns).
+
+The check now compares each view's mean with the mean that the helper
+measures in the flat session of the project's SDC at the same corner
+(bound 10 ps), and the port slacks within 1.1 times that distance plus
+1 ps. In the clean ``make signoff`` at 857c40e (release.rst) both sets
+passed at every mode and corner:
+
+::
+
+    compare: func ss_100C_1v60: 330 port slacks, largest difference 0.7 ps, allowed 1.7 ps
+    compare: func tt_025C_1v80: 330 port slacks, largest difference 0.5 ps, allowed 1.4 ps
+    compare: func ff_n40C_1v95: 330 port slacks, largest difference 0.5 ps, allowed 1.4 ps
+    compare: shift ss_100C_1v60: 330 port slacks, largest difference 0.7 ps, allowed 1.7 ps
+    compare: the views' SDC times every port as the project's SDC does, within 0.7 ps, as their mean arrivals allow
+
+The remaining 0.7 ps is the distance between the register that the helper
+picks at one corner and the mean. The views' means on the ECO set at ss are
+3.1766 ns (``clk_core``) and 1.3811 ns (``clk_line``), 0.7 ps off the flat
+sessions' means.
+
+``make check-handoff-planted``, part of ``make check-handoff``, runs the
+check on three altered copies of the ECO set's func view at ss, and it
+failed on each as it must:
+
+::
+
+    planted_views: late: the view check fails as expected:
+    compare: FAIL func ss_100C_1v60: the view counts from 12.6 ps off the measured mean arrival
+    planted_views: budgets: the view check fails as expected:
+    compare: FAIL func ss_100C_1v60: cm_data[0] setup 2.726 with the view's SDC, 2.721 with the project's
+    planted_views: header: the view check fails as expected:
+    compare: FAIL func ss_100C_1v60: the view counts from 12.6 ps off the measured mean arrival
+
+The first copy counts from a ``clk_core`` arrival 12 ps late in its budgets
+and header, the second 5 ps late in its budgets alone, and the third has
+only its header 12 ps off. The trial top was not run again, since it reads
+the models and the insertion table, which did not change.
