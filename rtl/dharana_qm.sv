@@ -103,6 +103,7 @@ module dharana_qm #(
   qm_cdc_fifo u_cdc_fifo (
     .clk_line        (clk_line),
     .core_rst_line_n (core_rst_line_n),
+    .test_enable     (test_enable),
     .write_enable    (write_enable),
     .write_word      (write_word),
     .write_data      (write_data),

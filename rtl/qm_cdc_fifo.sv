@@ -3,6 +3,7 @@
 module qm_cdc_fifo (
   input  logic        clk_line,
   input  logic        core_rst_line_n,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [3:0]  write_word,
   input  logic [31:0] write_data,
@@ -45,19 +46,44 @@ module qm_cdc_fifo (
     return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
   endfunction
 
-  // Write the cell buffers
+  // Write the cell buffers, one gated clock per word
+  // The load enable stays in front of the flops although the clock is gated
+  // by the same condition, because test mode opens every gate and the words
+  // must still hold there.
   for (genvar s = 0; s < CELLS; s++) begin : g_cell
     for (genvar w = 0; w < WORDS; w++) begin : g_word
-      always_ff @(posedge clk_line) begin
-        if (write_enable && write_pointer[1:0] == 2'(s) && write_word == 4'(w)) begin
-          cell_words[s][w] <= write_data;
+      logic        load;
+      logic        word_clk;
+      logic [31:0] word_q;
+
+      assign load = write_enable && write_pointer[1:0] == 2'(s) && write_word == 4'(w);
+
+      qm_clock_gate u_clock_gate (
+        .clk         (clk_line),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (load) begin
+          word_q <= write_data;
         end
       end
-    end
 
-    always_ff @(posedge clk_line) begin
-      if (write_enable && write_pointer[1:0] == 2'(s) && write_word == 4'd0) begin
-        cell_circuits[s] <= write_circuit;
+      assign cell_words[s][w] = word_q;
+
+      // Take the circuit with word 0
+      if (w == 0) begin : g_circuit
+        logic [8:0] circuit_q;
+
+        always_ff @(posedge word_clk) begin
+          if (load) begin
+            circuit_q <= write_circuit;
+          end
+        end
+
+        assign cell_circuits[s] = circuit_q;
       end
     end
   end

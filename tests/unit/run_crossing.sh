@@ -5,6 +5,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_crossing}
+rtl=${RTL_DIR:-$root/rtl}
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 jobs=${JOBS:-4}
 seeds=${SEEDS:-"1 2 3"}
 result=0
@@ -15,11 +17,14 @@ mkdir -p "$build"
 echo "build: tb_qm_crossing"
 if ! verilator --binary --timing -j "$jobs" --Mdir "$build/obj" \
     --x-assign unique --x-initial unique --timescale 1ns/1ps --sched-zero-delay \
+    -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module tb_qm_crossing \
-    "$root/rtl/qm_sync.sv" \
-    "$root/rtl/qm_reset_sync.sv" \
-    "$root/rtl/qm_cell_in.sv" \
-    "$root/rtl/qm_cdc_fifo.sv" \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+    "$rtl/qm_clock_gate.sv" \
+    "$rtl/qm_sync.sv" \
+    "$rtl/qm_reset_sync.sv" \
+    "$rtl/qm_cell_in.sv" \
+    "$rtl/qm_cdc_fifo.sv" \
     "$root/tests/unit/tb_qm_crossing.sv" \
     > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"

@@ -142,6 +142,7 @@ module tb_qm_crossing;
   qm_cdc_fifo u_cdc_fifo (
     .clk_line        (clk_line),
     .core_rst_line_n (core_rst_line_n),
+    .test_enable     (1'b0),
     .write_enable    (write_enable),
     .write_word      (write_word),
     .write_data      (write_data),
@@ -188,6 +189,92 @@ module tb_qm_crossing;
       $display("ERROR further errors not shown");
     end
   endfunction
+
+  // Word gates of the crossing buffers
+  // An ungated copy of the buffers, written by the port's write signals
+  // and a pointer of its own, must equal the buffers at every clk_line
+  // falling edge. Each word gate must pass one pulse exactly in the cycles
+  // whose write names its buffer and word.
+  logic [31:0] reference_words [CELLS][WORDS];
+  logic [8:0]  reference_circuits [CELLS];
+  bit          reference_known [CELLS][WORDS];
+  logic [1:0]  reference_pointer;
+  int          gate_pulses [CELLS][WORDS];
+  bit          gate_expected [CELLS][WORDS];
+  bit          gate_armed = 1'b0;
+  longint      gate_cycles = 0;
+  longint      gate_pulses_seen = 0;
+  longint      words_compared = 0;
+  int          pulse_errors = 0;
+  int          copy_errors = 0;
+
+  // Show the first few of each kind, whatever came before
+  function automatic void fail_shown(inout int count, input string message);
+    count++;
+    if (count <= 5 && errors >= ERROR_LIMIT) begin
+      $display("ERROR %0.2f ns: %s", $realtime, message);
+    end
+    fail(message);
+  endfunction
+
+  always @(posedge clk_line or negedge core_rst_line_n) begin
+    if (!core_rst_line_n) begin
+      reference_pointer <= '0;
+    end else if (write_commit) begin
+      reference_pointer <= reference_pointer + 2'd1;
+    end
+  end
+
+  for (genvar s = 0; s < CELLS; s++) begin : g_reference_cell
+    for (genvar w = 0; w < WORDS; w++) begin : g_reference_word
+      always @(posedge u_cdc_fifo.g_cell[s].g_word[w].word_clk) begin
+        gate_pulses[s][w]++;
+      end
+    end
+  end
+
+  // Sample the write that each gate latches, then write the copy
+  always @(posedge clk_line) begin
+    for (int s = 0; s < CELLS; s++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        gate_expected[s][w] = write_enable === 1'b1 && reference_pointer == 2'(s) && write_word == 4'(w);
+        if (gate_expected[s][w]) begin
+          reference_words[s][w] <= write_data;
+          reference_known[s][w] <= 1'b1;
+          if (w == 0) reference_circuits[s] <= write_circuit;
+        end
+      end
+    end
+  end
+
+  // Compare pulses and buffers once a clk_line cycle
+  always @(negedge clk_line) begin
+    if (gate_armed) begin
+      gate_cycles++;
+      for (int s = 0; s < CELLS; s++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          gate_pulses_seen += longint'(gate_pulses[s][w]);
+          if (gate_pulses[s][w] != int'(gate_expected[s][w])) begin
+            fail_shown(pulse_errors, $sformatf("buffer %0d word %0d gate: %0d pulses, expected %0d", s, w, gate_pulses[s][w],
+                           int'(gate_expected[s][w])));
+          end
+          if (reference_known[s][w]) begin
+            words_compared++;
+            if (u_cdc_fifo.cell_words[s][w] !== reference_words[s][w]) begin
+              fail_shown(copy_errors, $sformatf("buffer %0d word %0d holds %h, ungated copy %h", s, w, u_cdc_fifo.cell_words[s][w],
+                             reference_words[s][w]));
+            end
+            if (w == 0 && u_cdc_fifo.cell_circuits[s] !== reference_circuits[s]) begin
+              fail_shown(copy_errors, $sformatf("buffer %0d circuit %0d, ungated copy %0d", s, u_cdc_fifo.cell_circuits[s],
+                             reference_circuits[s]));
+            end
+          end
+        end
+      end
+    end
+    foreach (gate_pulses[s, w]) gate_pulses[s][w] = 0;
+    gate_armed = $realtime > 2 * LINE_PERIOD;
+  end
 
   // Core side state
   take_mode_t take_mode = TAKE_NOW;
@@ -767,7 +854,11 @@ module tb_qm_crossing;
     $display("figure: %0d transfers in the first ready cycle, %0d takes in the first available cycle",
              first_cycle_transfers, first_cycle_takes);
 
+    $display("figure: word gates judged in %0d clk_line cycles, %0d pulses, %0d buffer words compared",
+             gate_cycles, gate_pulses_seen, words_compared);
+
     if (latency_samples == 0) fail("no latency measured");
+    if (gate_pulses_seen == 0 || words_compared == 0) fail("no word gate pulse or buffer word was judged");
     if (optional_received == 0 || first_cycle_transfers == 0 || first_cycle_takes == 0 || early_drops == 0 || late_drops == 0
         || reset_drops == 0 || core_reset_drops == 0) begin
       fail("a case was not reached");
