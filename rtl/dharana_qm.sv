@@ -273,6 +273,7 @@ module dharana_qm #(
   ) u_max_tree (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .test_enable (test_enable),
     .depth       (depth),
     .max_circuit (max_circuit),
     .max_depth   (max_depth)

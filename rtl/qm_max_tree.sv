@@ -10,6 +10,7 @@ module qm_max_tree #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic [CIRCUITS*13-1:0] depth,
   // Circuit 0 with depth 0 when every circuit other than 0 is empty
   output logic [8:0]             max_circuit,
@@ -58,8 +59,18 @@ module qm_max_tree #(
 
         if (l % 2 == 0 || l == LEVELS) begin : g_stage
           logic [12:0] depth_q;
+          logic        change;
+          logic        stage_clk;
 
-          always_ff @(posedge clk or negedge rst_n) begin
+          // Clock the stage only when its winner or the winner's depth changes
+          qm_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (change),
+            .test_enable (test_enable),
+            .gated_clk   (stage_clk)
+          );
+
+          always_ff @(posedge stage_clk or negedge rst_n) begin
             if (!rst_n) begin
               depth_q <= '0;
             end else begin
@@ -74,7 +85,7 @@ module qm_max_tree #(
           if (WIDTH > 0) begin : g_index
             logic [WIDTH-1:0] index_q;
 
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge stage_clk or negedge rst_n) begin
               if (!rst_n) begin
                 index_q <= '0;
               end else begin
@@ -82,8 +93,10 @@ module qm_max_tree #(
               end
             end
 
+            assign change = winner_depth != depth_q || winner_index[WIDTH-1:0] != index_q;
             assign node_index[NODE] = 9'(FIRST) | 9'(index_q);
           end else begin : g_single
+            assign change = winner_depth != depth_q;
             assign node_index[NODE] = 9'(FIRST);
           end
         end else begin : g_through

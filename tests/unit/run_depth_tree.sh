@@ -5,6 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_depth_tree}
+rtl=${RTL_DIR:-$root/rtl}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 jobs=${JOBS:-4}
 result=0
@@ -20,9 +21,9 @@ compile() {
       -DFUNCTIONAL -DUNIT_DELAY= \
       --top-module tb_qm_depth_tree -GCIRCUITS="$circuits" \
       "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-      "$root/rtl/qm_clock_gate.sv" \
-      "$root/rtl/qm_depth.sv" \
-      "$root/rtl/qm_max_tree.sv" \
+      "$rtl/qm_clock_gate.sv" \
+      "$rtl/qm_depth.sv" \
+      "$rtl/qm_max_tree.sv" \
       "$root/tests/unit/tb_qm_depth_tree.sv" \
       > "$build/$name.build.log" 2>&1; then
     tail -n 20 "$build/$name.build.log"

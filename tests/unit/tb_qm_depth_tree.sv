@@ -40,6 +40,7 @@ module tb_qm_depth_tree #(
   logic [CIRCUITS*13-1:0] depth;
   logic [8:0]             max_circuit;
   logic [12:0]            max_depth;
+  logic                   test_enable = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -65,10 +66,91 @@ module tb_qm_depth_tree #(
   ) u_max_tree (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .depth       (depth),
     .max_circuit (max_circuit),
     .max_depth   (max_depth)
   );
+
+  // Stage gates of the tree
+  // Every stage register has an ungated copy here that loads the node's
+  // winner on every edge, as the registers did before they were gated, and
+  // must equal it at every falling edge. Each stage gate must pass one
+  // pulse exactly in the cycles whose winner or winner depth differs from
+  // the value held, or while the test enable is high.
+  localparam int TREE_LEVELS = $clog2(CIRCUITS);
+  localparam int TREE_LEAVES = 1 << TREE_LEVELS;
+
+  longint stage_cycles = 0;
+  longint stage_pulses = 0;
+  longint stage_loads_skipped = 0;
+  int     stage_count = 0;
+
+  for (genvar l = 2; l <= TREE_LEVELS; l++) begin : g_check_level
+    for (genvar j = 0; j < (TREE_LEAVES >> l); j++) begin : g_check_node
+      localparam int FIRST = j << l;
+      localparam int SPAN = 1 << l;
+      localparam int USED = (CIRCUITS - FIRST < SPAN) ? CIRCUITS - FIRST : SPAN;
+      localparam int WIDTH = $clog2(USED);
+
+      if (FIRST < CIRCUITS && (l % 2 == 0 || l == TREE_LEVELS)) begin : g_stage
+        logic [12:0] winner_depth;
+        logic [8:0]  winner_index;
+        logic [12:0] held_depth;
+        logic [8:0]  held_index;
+        logic [12:0] reference_depth;
+        logic [8:0]  reference_index;
+        bit          expected = 1'b0;
+        bit          judged = 1'b0;
+        int          pulses = 0;
+
+        assign winner_depth = u_max_tree.g_level[l].g_node[j].g_compare.winner_depth;
+        assign winner_index = u_max_tree.g_level[l].g_node[j].g_compare.winner_index;
+        assign held_depth = u_max_tree.g_level[l].g_node[j].g_compare.g_stage.depth_q;
+        if (WIDTH > 0) begin : g_index
+          assign held_index = 9'(FIRST) | 9'(u_max_tree.g_level[l].g_node[j].g_compare.g_stage.g_index.index_q);
+        end else begin : g_single
+          assign held_index = 9'(FIRST);
+        end
+
+        initial stage_count++;
+
+        always @(posedge u_max_tree.g_level[l].g_node[j].g_compare.g_stage.stage_clk) pulses++;
+
+        // Load the copy on every edge and note what the gate must pass
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            reference_depth <= '0;
+            reference_index <= 9'(FIRST);
+            judged = 1'b0;
+          end else begin
+            reference_depth <= winner_depth;
+            reference_index <= winner_index;
+            expected = test_enable || winner_depth !== held_depth || winner_index !== held_index;
+            judged = 1'b1;
+          end
+        end
+
+        always @(negedge clk) begin
+          if (rst_n && judged) begin
+            stage_cycles++;
+            stage_pulses += longint'(pulses);
+            if (!expected) stage_loads_skipped++;
+            if (pulses != int'(expected)) begin
+              fail($sformatf("stage gate of level %0d node %0d (circuits from %0d): %0d pulses, expected %0d",
+                             l, j, FIRST, pulses, int'(expected)));
+            end
+            if (held_depth !== reference_depth || held_index !== reference_index) begin
+              fail($sformatf("stage of level %0d node %0d holds circuit %0d depth %0d, ungated copy circuit %0d depth %0d",
+                             l, j, held_index, held_depth, reference_index, reference_depth));
+            end
+          end
+          pulses = 0;
+          judged = 1'b0;
+        end
+      end
+    end
+  end
 
   // Reference state
   int       model [512];
@@ -493,6 +575,11 @@ module tb_qm_depth_tree #(
     $display("test: uniform random traffic");
     random_traffic(4000, 70, 30, 20, hot, 0, 5);
 
+    $display("test: test enable high, every stage gate open");
+    test_enable = 1'b1;
+    random_traffic(500, 70, 30, 20, hot, 50, 5);
+    test_enable = 1'b0;
+
     $display("test: hot circuits with ties");
     random_traffic(6000, 60, 40, 15, hot, 90, 10);
 
@@ -506,6 +593,11 @@ module tb_qm_depth_tree #(
     expect_maximum(0, 0);
 
     $display("random: %0d cycles checked in all, %0d errors", checked_cycles, errors);
+    $display("stage gates: %0d stages, %0d stage cycles judged, %0d pulses, %0d loads skipped",
+             stage_count, stage_cycles, stage_pulses, stage_loads_skipped);
+    if (stage_pulses == 0 || stage_loads_skipped == 0) begin
+      fail("no stage gate pulse or skipped load was judged");
+    end
     $display("cases: three on one circuit %0d, two on one circuit %0d, group boundary %0d, out of range %0d, tie %0d, full %0d",
              seen_three_on_one, seen_two_on_one, seen_group_boundary, seen_out_of_range, seen_tie, seen_full);
     if (seen_three_on_one == 0 || seen_two_on_one == 0 || seen_group_boundary == 0 || seen_tie == 0 || seen_full == 0
