@@ -429,6 +429,7 @@ module dharana_qm #(
   qm_east_out u_east_out (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .start          (east_start),
     .start_slot     (east_slot),
     .start_region   (east_region),
@@ -556,6 +557,7 @@ module dharana_qm #(
   qm_mgmt u_mgmt (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (test_enable),
     .phase               (phase),
     .consume             (mgmt_consume),
     .consume_region      (consume_region),

@@ -3,6 +3,7 @@
 module qm_east_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        start,
   input  logic [11:0] start_slot,
@@ -207,7 +208,20 @@ module qm_east_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the skid FIFO only when it shifts or takes a word
+  logic fifo_load;
+  logic fifo_clk;
+
+  assign fifo_load = (consume && fifo_count_q != 2'd0) || (word_valid_q && !(consume && fifo_count_q == 2'd0));
+
+  qm_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (fifo_load),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     logic [45:0] next_fifo [DEPTH];
     logic [1:0]  fill;
     for (int i = 0; i < DEPTH; i++) begin
@@ -270,7 +284,24 @@ module qm_east_out (
         port_last_q <= upstream[32];
         cm_data <= upstream[31:0];
       end
-    end else if (consume) begin
+    end
+  end
+
+  // Clock the skid register only when the port stalls a word
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = !load_port && consume;
+
+  qm_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (skid_load) begin
       skid_q <= upstream;
     end
   end

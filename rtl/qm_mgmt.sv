@@ -3,6 +3,7 @@
 module qm_mgmt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [3:0]  phase,
 
   input  logic        consume,
@@ -52,15 +53,45 @@ module qm_mgmt (
   logic [31:0] pushed_out_q;
   logic [31:0] cycles_q;
 
+  logic dropped_clk;
+  logic pushed_out_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dropped_q <= '0;
-      pushed_out_q <= '0;
       cycles_q <= '0;
     end else begin
-      dropped_q <= dropped_q + 32'(drop);
-      pushed_out_q <= pushed_out_q + 32'(pushout);
       cycles_q <= cycles_q + 32'd1;
+    end
+  end
+
+  // Clock the event counters only on their events
+  qm_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (drop),
+    .test_enable (test_enable),
+    .gated_clk   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_q <= '0;
+    end else begin
+      dropped_q <= dropped_q + 32'(drop);
+    end
+  end
+
+  qm_clock_gate u_pushed_out_gate (
+    .clk         (clk),
+    .enable      (pushout),
+    .test_enable (test_enable),
+    .gated_clk   (pushed_out_clk)
+  );
+
+  always_ff @(posedge pushed_out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed_out_q <= '0;
+    end else begin
+      pushed_out_q <= pushed_out_q + 32'(pushout);
     end
   end
 
@@ -92,7 +123,25 @@ module qm_mgmt (
       read_address <= consume_base + 9'd1;
       region <= consume_region;
     end
-    if (busy_q && phase == 4'd6) begin
+  end
+
+  // Clock the command register only when a command is read
+  // The load enable stays in front of the gated registers of this module,
+  // because test mode opens every gate and they must still hold there.
+  logic command_load;
+  logic command_clk;
+
+  assign command_load = busy_q && phase == 4'd6;
+
+  qm_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (test_enable),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (command_load) begin
       command_q <= read_data;
     end
   end
@@ -152,7 +201,17 @@ module qm_mgmt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the response registers only when a response is gathered
+  logic gather_clk;
+
+  qm_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (gather),
+    .test_enable (test_enable),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
     if (gather) begin
       response_command_q <= command_q;
       head_tail_q <= {4'd0, live ? victim_head : state_read_data0[11:0],

@@ -21,6 +21,7 @@ compile() {
       "$root/tb/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
       "${RTL_DIR:-$root/rtl}"/*.sv \
       "$root/tests/unit/tb_core.sv" \
+      "$root/tests/unit/tb_core_gates.sv" \
       > "$build/$name.build.log" 2>&1; then
     tail -n 30 "$build/$name.build.log"
     echo "FAIL: $name does not build"
@@ -57,6 +58,22 @@ for scenario in $scenarios; do
   fi
   run "$name" "$scenario"
 done
+
+# Total the gate figures: every gate must have passed a pulse and held
+echo "gates: totals over the scenarios"
+if ! cat "$build"/*.log 2>/dev/null | awk '
+    /^gate figures:/ { gate = $3; pulses[gate] += $5; skipped[gate] += $7 }
+    END {
+      if (length(pulses) == 0) { print "FAIL: no gate figures"; exit 1 }
+      status = 0
+      for (gate in pulses) {
+        printf "gates: %s pulses %d, loads skipped %d\n", gate, pulses[gate], skipped[gate]
+        if (pulses[gate] == 0 || skipped[gate] == 0) { print "FAIL: gate " gate " was not exercised both ways"; status = 1 }
+      }
+      exit status
+    }'; then
+  result=1
+fi
 
 if [ "$result" -eq 0 ]; then
   echo "PASS: core directed checks"

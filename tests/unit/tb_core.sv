@@ -17,6 +17,7 @@ module tb_core;
   logic [31:0] cin_data = '0;
   logic        cm_valid;
   logic        cm_ready = 1'b1;
+  logic        cm_ready_next = 1'b1;
   logic        cm_first;
   logic [11:0] cm_slot;
   logic [31:0] cm_data;
@@ -71,6 +72,12 @@ module tb_core;
   );
 
   int errors = 0;
+
+  // Drive cm_ready from its own clocked block
+  // A change that a task made at the rising edge reached the registers at
+  // that same edge in the simulator, after the clock gates had latched the
+  // old value. A port with an input delay never changes at the edge.
+  always @(posedge clk_core) cm_ready <= cm_ready_next;
 
   task automatic fail(input string message);
     errors++;
@@ -665,7 +672,7 @@ module tb_core;
     longint previous;
     int     starts;
     $display("rates: stall the east port until the holding FIFO is full");
-    cm_ready <= 1'b0;
+    cm_ready_next = 1'b0;
     sender_done = 1'b0;
     fork
       begin
@@ -680,7 +687,7 @@ module tb_core;
     if (dut.u_hold_fifo.queued_q != 6'd39 - 6'd2) begin
       fail("holding FIFO not full");
     end
-    cm_ready <= 1'b1;
+    cm_ready_next = 1'b1;
     starts = 0;
     previous = 0;
     while (starts < 40) begin
@@ -768,7 +775,7 @@ module tb_core;
     $display("pushout_wait: the victim's last cell is still streaming");
     release_some(1);
     repeat (30) @(posedge clk_core);
-    cm_ready <= 1'b0;
+    cm_ready_next = 1'b0;
     send_data_cell(9'd5, 1'b1);
     send_data_cell(9'd9, 1'b1);
     claims_before = claims;
@@ -776,7 +783,7 @@ module tb_core;
     if (claims != claims_before || dut.u_pushout.state_q != dut.u_pushout.IDLE) begin
       fail("push-out started while the victim had a cell to link");
     end
-    cm_ready <= 1'b1;
+    cm_ready_next = 1'b1;
     wait_east_idle();
     wait_pushout_idle();
     $display("pushout_wait: %0d slots pushed out", claims - claims_before);
@@ -988,9 +995,9 @@ module tb_core;
       begin
         while (!sender_done) begin
           @(posedge clk_core);
-          cm_ready <= ($urandom % 8) != 0;
+          cm_ready_next = ($urandom % 8) != 0;
         end
-        cm_ready <= 1'b1;
+        cm_ready_next = 1'b1;
       end
     join
     repeat (400) @(posedge clk_core);
@@ -1060,9 +1067,9 @@ module tb_core;
       begin
         repeat (300) begin
           @(posedge clk_core);
-          cm_ready <= ($urandom % 4) != 0;
+          cm_ready_next = ($urandom % 4) != 0;
         end
-        cm_ready <= 1'b1;
+        cm_ready_next = 1'b1;
       end
     join
     wait_east_idle();
