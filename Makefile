@@ -191,7 +191,7 @@ clean:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model unit bench bench-signoff early
+.PHONY: ci model unit unit-planted bench bench-signoff early
 model:
 	model/run_checks.sh
 
@@ -199,6 +199,11 @@ unit:
 	tests/unit/run_depth_tree.sh
 	tests/unit/run_crossing.sh
 	tests/unit/run_core.sh
+
+# Each clock gate enable stuck at 1 and at 0, in copies of the RTL; about
+# 20 minutes, since every core fault builds the whole block
+unit-planted:
+	tests/unit/run_planted.sh
 
 bench:
 	tb/run_bench.sh
