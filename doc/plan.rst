@@ -634,6 +634,136 @@ pulse there, and in test mode both clears come straight from the pins. The
 warning takes no account of the states that the two registers can reach.
 The finding is not a fault, and the RTL was not changed.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 recovers logic power without changing what the design does on
+any cycle. The sign-off of release 1.0 at the typical corner, on the
+sign-off workload, gave 57.3 mW of logic power (clock 20.3 mW, sequential
+28.8 mW, combinational 8.2 mW). Of that, 8.8 mW fell on the 1,870 stage
+registers of ``u_max_tree`` and 5.4 mW on the 1,711 cells of
+``u_cdc_fifo``, whose buffer words had no clock gate and reloaded through
+their multiplexers on every ``clk_line`` edge. The goal is at most 45.8 mW.
+Registers that hold their value in most cycles now sit behind a
+``qm_clock_gate`` whose enable is high only in the cycles where the
+register takes a new value. Every gate has the test enable of the other
+gates (``test_mode | scan_en``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates
+     - Enable
+   * - ``qm_cdc_fifo``
+     - 52 buffer words of 32 bits and the four circuit registers
+     - 52, one per word
+     - the word is written
+   * - ``qm_max_tree``
+     - ``depth_q`` and ``index_q`` of every stage node (1,870 flops)
+     - 119, one per node
+     - the node's winner or winner depth differs from the value held
+   * - ``qm_mgmt``
+     - ``dropped_q``, ``pushed_out_q``, ``command_q`` and the eight response
+       registers (333 flops)
+     - 4
+     - a drop, a push-out, a command read, a response gathered
+   * - ``qm_east_out``
+     - the three skid FIFO entries and the skid register (184 flops)
+     - 2
+     - the FIFO shifts or takes a word, the port stalls a word
+
+A crossing buffer is written one word per ``clk_line`` cycle, so a gate per
+word clocks 32 flops (41 with the circuit) on a write and none otherwise. A
+gate per cell would clock all 13 words of the cell at each of its writes.
+The load enables stay in front of the gated buffer words, the command and
+response registers and the skid register, because test mode opens every gate and
+the testbench runs traffic in test mode with ``scan_en`` low. Without them
+the words would take ``write_data`` on every edge in that mode.
+
+Every stage level of the tree is gated, since the smallest node holds 15
+flops and the upper levels change no more often than the lower ones. One
+gate per node keeps the enable to a 13-bit compare, a compare of the index
+bits and an OR, with no OR across nodes in front of the latch. The enable
+path starts where the data path of the stage starts and passes both
+comparison levels. The synthesized netlist, timed without wires and with
+ideal clocks at the slow corner, gives the worst enable path of each level
+0.75 to 1.15 ns less slack than the worst data path into the same level
+(2.60 against 3.35 ns at level 2). The gate's clock pin is reached earlier
+than its registers by the gate and its small tree, about 0.5 to 1.0 ns, so
+the enable path becomes the tree's limit at about 1.6 ns by that measure.
+The worst path of the 1.0 netlist had 1.58 ns by the same measure and met
+with 0.480 ns in the 1.0 layout, so the enable paths are expected to close
+in layout. No layout of release 1.1 has been run to confirm it.
+
+The holding FIFO's write and read pointers (15 flops each, with
+``fill_base_q`` 24 on a take) change once a cell time at most and were left
+ungated, as were the ``qm_mgmt`` consume registers (15 flops) and the east
+port's queued and reading entries (28 and 19 flops). By the estimate below
+each of them would save about 0.1 mW, and they were not gated in this
+release. The east port's word pipeline and
+port registers take a new value in most cycles. The ``state_write_*``
+registers of ``qm_mgmt`` (81 flops, 59 of them constant) follow
+``command_q`` one edge later and have no reset, so a gate would leave the
+constant bits unknown from reset to the first command, and they were left
+as they are.
+
+Synthesis gives 65,674 cells and 238 clock gates, against 60,933 cells and
+61 gates for release 1.0 in the same flow. A trial synthesis with the
+crossing and tree gates alone gave 65,659 cells, so the six other gates add
+15 cells and the growth is in the tree's compares and in how synthesis
+rebuilt the comparison levels around them.
+
+The savings below are estimated, not measured. The 1.0 sign-off puts
+4.7 uW on each tree stage flop clocked at 100 MHz and 3.2 uW on each
+crossing flop at 77.76 MHz. A gate that is clocked in every cycle is
+counted as 2.5 such flops, from its clock pin of 3.6 fF against 1.8 fF and
+its latch. The gated flops are counted as idle, because a counter update
+changes at most one node per stage level and a word is written once per
+cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops gated
+     - Gates
+     - Saved (mW, typical)
+   * - ``u_max_tree``
+     - 1,870
+     - 119
+     - about 7.4
+   * - ``u_cdc_fifo``
+     - 1,700
+     - 52
+     - about 5.0
+   * - ``u_mgmt``
+     - 333
+     - 4
+     - about 1.5
+   * - ``u_east_out``
+     - 184
+     - 2
+     - about 0.8
+
+That is about 14.7 mW, which brings the logic power to about 42.6 mW,
+before the smaller load on the ungated clock tree is counted. Only a
+sign-off of the layout at the typical corner measures it.
+
+Each gate has a unit test that compares its registers on every cycle with
+an ungated copy loaded on every edge, and counts the pulses of its gated
+clock in every cycle against the enable. The crossing test judges the 52
+word gates, the depth and tree test the stage gates (with a run of the test
+enable high), and the core test the ``qm_mgmt`` and ``qm_east_out`` gates.
+``make unit-planted`` plants each enable stuck at 1 and stuck at 0 in a
+copy of the RTL and expects the test to fail on that gate's pulse count,
+and for a stuck-at-0 enable also on its ungated copy. A stuck-at-1
+enable changes only power and is caught by the pulse count alone. The unit
+tests, the planted faults, the testbench (13 runs), the model checks and
+the four-state check pass on release 1.1, and the synthesized netlist
+proves equal to the RTL. The layout flow and the sign-off were not run.
+
 Verification
 ------------
 
