@@ -315,8 +315,15 @@ foreach inst [$block getInsts] {
 }
 
 # Build the trees below the taps, then clk_line's
-estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -clk_nets [lmap tap $taps { $tap getName }] -buf_list $clock_leaf_cells
+# Each tap gets a call of its own. With all taps in one call the builder
+# stops with CTS-0900 (a tree that does not reach its root) on the gated
+# design: clk_core_tap_3 and clk_core_tap_9 fail in that order and build in
+# the other order or alone. -no_timing also builds, but drops the builder's
+# timing-driven skew.
+foreach tap $taps {
+  estimate_parasitics -placement
+  clock_tree_synthesis -max_skew $clock_max_skew -clk_nets [$tap getName] -buf_list $clock_leaf_cells
+}
 ease_clock_slews
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -clk_nets clk_line
