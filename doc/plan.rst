@@ -695,7 +695,9 @@ than its registers by the gate and its small tree, about 0.5 to 1.0 ns, so
 the enable path becomes the tree's limit at about 1.6 ns by that measure.
 The worst path of the 1.0 netlist had 1.58 ns by the same measure and met
 with 0.480 ns in the 1.0 layout, so the enable paths are expected to close
-in layout. No layout of release 1.1 has been run to confirm it.
+in layout. The first layout of release 1.1 confirms it: its worst enable
+path meets with +0.369 ns at the slow corner in the flow's own report
+(runs/layout_1_1.rst).
 
 The holding FIFO's write and read pointers (15 flops each, with
 ``fill_base_q`` 24 on a take) change once a cell time at most and were left
@@ -762,7 +764,9 @@ and for a stuck-at-0 enable also on its ungated copy. A stuck-at-1
 enable changes only power and is caught by the pulse count alone. The unit
 tests, the planted faults, the testbench (13 runs), the model checks and
 the four-state check pass on release 1.1, and the synthesized netlist
-proves equal to the RTL. The layout flow and the sign-off were not run.
+proves equal to the RTL. The layout reaches GDS with setup and hold met
+in the flow's own reports, and the routed netlist proves equal to the RTL
+(runs/layout_1_1.rst). The sign-off of release 1.1 was not run.
 
 Verification
 ------------

@@ -148,3 +148,13 @@ Each run has a record of its own in this folder.
      - 
      - 0.862
      - power_1_0.rst
+   * - release 1.1, first layout of the gated RTL (flow's reports)
+     - 0b27a8b
+     - GDS
+     - +0.307
+     - 0
+     - +0.117
+     - 21 edges
+     - 0 (router)
+     - 
+     - layout_1_1.rst
