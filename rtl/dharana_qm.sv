@@ -103,6 +103,7 @@ module dharana_qm #(
   qm_cdc_fifo u_cdc_fifo (
     .clk_line        (clk_line),
     .core_rst_line_n (core_rst_line_n),
+    .test_enable     (test_enable),
     .write_enable    (write_enable),
     .write_word      (write_word),
     .write_data      (write_data),
@@ -272,6 +273,7 @@ module dharana_qm #(
   ) u_max_tree (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .test_enable (test_enable),
     .depth       (depth),
     .max_circuit (max_circuit),
     .max_depth   (max_depth)
@@ -427,6 +429,7 @@ module dharana_qm #(
   qm_east_out u_east_out (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .start          (east_start),
     .start_slot     (east_slot),
     .start_region   (east_region),
@@ -554,6 +557,7 @@ module dharana_qm #(
   qm_mgmt u_mgmt (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (test_enable),
     .phase               (phase),
     .consume             (mgmt_consume),
     .consume_region      (consume_region),
