@@ -63,17 +63,67 @@ the gate's clock pin 0.87 ns ahead of the launching register's. The worst
 setup path is still a depth-counter adder chain. ``make check-flow`` and
 ``make equivalence`` pass on the routed layout.
 
+Partial sign-off
+----------------
+
+The sign-off command was run on this layout with only the clock, slack,
+electrical and power checks (``signoff run signoff/dharana_qm.toml --only
+clocks,slack,electrical,power -j 4``, its own output folder, 94c37b8). It
+is not a sign-off of release 1.1, and it fails on slew:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 364 s
+            fail slew/func/ss_100C_1v60: 46 pins over; worst u_mgmt.state_write_data[5]$_DFF_P_/D 0.5167 ns (at most 0.5), ...
+    PASS  slack        45 of 45 items passed, 365 s
+    PASS  clocks       16 of 16 items passed, 502 s
+    PASS  power        4 of 4 items passed, 676 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0 (857c40e)
+     - Release 1.1 (94c37b8, partial)
+   * - setup, func / shift, ss
+     - +0.480 / +1.969 ns
+     - +0.479 / +2.343 ns
+   * - hold, ff
+     - +0.096 ns
+     - +0.116 ns
+   * - ``clk_core`` mean arrival, skew, port skew
+     - 3.10, 0.265, 0.140 ns
+     - 2.90, 0.352, 0.186 ns
+   * - clock slew at typical
+     - 101 ps
+     - 99 ps
+   * - clock / sequential / combinational power
+     - 20.32 / 28.78 / 8.16 mW
+     - 15.95 / 12.69 / 8.01 mW
+   * - logic power (the sum), goal at most 45.8 mW
+     - 57.26 mW
+     - 36.65 mW
+   * - workload power
+     - 184.24 mW
+     - 163.63 mW
+
+Logic power falls by 36%, well past the goal, most of it in the registers'
+clock pins (sequential power 28.78 to 12.69 mW). The port skew check
+passes, so the skid register's gate, whose clock pin lies 0.72 ns early, is
+not counted among the port registers. The 46 slew misses are the
+``state_write_data`` registers of ``u_mgmt`` and ``u_admit``, 12 to 17 ps
+over the 0.5 ns limit with the sign-off's own extraction, which the flow's
+repair with its 10% margin did not see. They need repair with a wider
+margin on those nets, or a stronger driver, before a whole sign-off.
+
 Open after this run:
 
 * The gate of the east port's skid register takes its enable from
   ``cm_ready`` directly, and its clock pin lies 0.72 ns ahead of the mean
-  arrival at the port registers. If the sign-off counts that gate among the
-  port registers, the port skew check fails. The real port registers lie
-  from -0.048 to +0.145 ns.
+  arrival at the port registers. The sign-off's port skew check passes, but
+  the enable's path from the port is short of margin by design.
 * ``clk_core_tap_2`` is left 0.165 ns early of the taps' target after the
   tap sizing, and the taps spread wider once routed. Evening the taps again
   after global route was not tried.
-* Not run: the sign-off, the kit-update ECO on this layout, the scan shift
-  simulation, the power figures and the hand-off views. The power savings
-  of the plan remain estimates until the sign-off's power check measures
-  them.
+* Not run: a whole sign-off, the kit-update ECO on this layout, the scan
+  shift simulation and the hand-off views.
