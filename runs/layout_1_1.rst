@@ -63,6 +63,11 @@ the gate's clock pin 0.87 ns ahead of the launching register's. The worst
 setup path is still a depth-counter adder chain. ``make check-flow`` and
 ``make equivalence`` pass on the routed layout.
 
+.. image:: dharana_qm_routed_1_1.png
+   :width: 720
+
+The routed layout keeps release 1.0's outline, pins, macros and power grid.
+
 Partial sign-off
 ----------------
 
