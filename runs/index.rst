@@ -138,6 +138,16 @@ Each run has a record of its own in this folder.
      - 0
      - 0.862 / 0.890
      - release.rst
+   * - release 1.0, one clean make signoff and make release
+     - 857c40e
+     - sign-off, release
+     - +0.480 / +0.296
+     - 0
+     - +0.096 / +0.099
+     - 
+     - 0
+     - 0.862 / 0.890
+     - release.rst
    * - power split of release 1.0 by unit and class
      - 857c40e
      - sign-off power reports
