@@ -32,6 +32,15 @@ foreach group [$block getGroups] {
 }
 puts "repair: $fixed port-0 registers fixed in their strips"
 
+# Give each constant load its own tie cell
+# Synthesis maps each constant to one tie cell. With release 1.1's clock
+# gates, the state write registers' unused bits load a constant, and one
+# conb_1 drove 100 register inputs across 1 mm: 0.71 pF, 0.517 ns of slew
+# with the sign-off's extraction at ss, while repair leaves tie nets alone.
+# A tie cell next to each load removes the long net.
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
 # Buffer the ports
 # Every switching port gets its own buffer next to the pin.
 estimate_parasitics -placement
