@@ -11,6 +11,21 @@ synth = "$build/synth/dharana_qm.v"
 def = "$build/final/dharana_qm.def"
 gds = "$build/final/dharana_qm.gds"
 
+# Release 1.1 power goals (the project's own, beside the specification's
+# limits): logic power, the sum of the sign-off's clock, sequential and
+# combinational power for the workload at the typical corner, at most 80%
+# of release 1.0's 57.26 mW on this configuration, and the workload's
+# power_mw below release 1.0's 184.24 mW (sign-off runs at 857c40e)
+[[goal]]
+figure = "logic_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 45.8
+
+[[goal]]
+figure = "power_below_release_1_0_mw"
+value = "power_mw"
+max = 184.23
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dharana_qm.sdc"]
