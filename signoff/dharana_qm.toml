@@ -76,8 +76,8 @@ reason = "Gray-coded cell pointers of the crossing in each direction, and the co
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_fifo.cell_words", "u_cdc_fifo.cell_circuits"]
-reason = "whole cells held in the crossing's buffer; the core reads a cell only once the synchronized write pointer shows it committed, and the line side rewrites it only once the synchronized read pointer shows it read"
+from = ["u_cdc_fifo.g_cell[*].g_word[*].word_q", "u_cdc_fifo.g_cell[*].g_word[*].g_circuit.circuit_q"]
+reason = "whole cells held in the crossing's buffer, one register word behind its own clock gate (cell_words and cell_circuits in the RTL); the core reads a cell only once the synchronized write pointer shows it committed, and the line side rewrites it only once the synchronized read pointer shows it read"
 
 # scan chains are stitched in the layout
 [[inserted]]
