@@ -461,7 +461,7 @@ estimate_parasitics -placement
 # Repair limits, then setup and hold in both modes
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

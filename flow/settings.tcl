@@ -84,6 +84,13 @@ set clock_max_skew 0.10
 set clock_buffer sky130_fd_sc_hd__clkbuf_4
 set hold_margin 0.10
 
+# Setup repair after the tree keeps this much in hand. The kit-update ECO
+# costs the frozen layout's worst paths time: in release 1.1, 0.37 ns on
+# the comparison tree's gate enables (extraction 12% up and the banned
+# one-drive AOI and OAI cells swapped for their wider, higher-input-load
+# twins), and sizing alone in the ECO did not win it back.
+set setup_margin 0.5
+
 # Limits
 # Repair keeps 10% in hand on slew and load, since sign-off's extraction
 # reads a few nets up to 6% slower than the router's estimates.
