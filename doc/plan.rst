@@ -697,7 +697,10 @@ The worst path of the 1.0 netlist had 1.58 ns by the same measure and met
 with 0.480 ns in the 1.0 layout, so the enable paths are expected to close
 in layout. The first layout of release 1.1 confirms it: its worst enable
 path meets with +0.369 ns at the slow corner in the flow's own report
-(runs/layout_1_1.rst).
+(runs/layout_1_1.rst). The kit-update ECO costs these paths about
+0.37 ns more than the frozen layout, because the swapped AOI and OAI cells
+load their drivers more, so the flow keeps 0.5 ns of setup margin in its
+repair after the tree and at global route.
 
 The holding FIFO's write and read pointers (15 flops each, with
 ``fill_base_q`` 24 on a take) change once a cell time at most and were left

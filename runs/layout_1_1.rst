@@ -121,7 +121,104 @@ over the 0.5 ns limit with the sign-off's own extraction, which the flow's
 repair with its 10% margin did not see. They need repair with a wider
 margin on those nets, or a stronger driver, before a whole sign-off.
 
-Open after this run:
+Closure of the 1.1 layout
+-------------------------
+
+Three changes took the 1.1 layout from the partial sign-off above to a
+layout and ECO that pass the sign-off's slack, electrical, clock and power
+checks. Each was judged with partial sign-off runs (``--only``, each with
+its own output folder) on a build of the commit named.
+
+**Slew: one tie cell per constant load (65d6829).** The 46 slew misses
+were all on one net. Synthesis maps each constant to one tie cell, and in
+1.1 the state write registers' unused bits load a constant through their
+gate, so one ``conb_1`` drove 100 register inputs across 1 mm: 0.71 pF,
+0.517 ns of slew at ss with the sign-off's extraction, while the repair
+leaves tie nets alone. flow/repair.tcl now gives each constant load its
+own tie cell next to it (``repair_tie_fanout``) before the ports are
+buffered; the router later merges the ones that a neighbour serves. The
+rebuilt layout passed electrical (19 of 19), slack, clocks and power, with
+setup +0.282 ns and hold +0.106 ns.
+
+**Crossings: the new register names (e40cf84).** The sign-off's crossings
+check, run on the 1.1 netlist, failed with 7,316 unlisted crossings: the
+qualified crossing named the RTL's ``cell_words`` and ``cell_circuits``,
+which 1.1 builds as one gated register per word
+(``g_cell[*].g_word[*].word_q`` and ``.g_circuit.circuit_q``). Both
+configurations now name those registers, and crossings passes (6 of 6).
+The same run passed bench (16 of 16), coverage (97.66% of lines, 97.16% of
+branches), gate-level simulation (24 of 24), mutants (every functional
+mutant caught and 90% of the control mutants; the two survivors, 106 and
+109 in this run, are the equivalent control mutants 103 and 106 of
+mutants.rst), equivalence, RTL match and structure.
+
+**Setup: margin for the kit-update ECO (7749493).** The first ECO on the
+new frozen layout ended with setup at -0.351 ns in the flow's report (83
+endpoints), and the sign-off's slack check on it failed at -0.029 ns. The
+misses were the comparison tree's gate enables: the updated kit's 12% more
+wire capacitance and the swap of the banned one-drive AOI and OAI cells
+for their wider twins, which load their drivers more, cost them 0.37 ns,
+and the ECO's sizing rounds left them in place. Such a path runs about
+35 cells from a depth counter to the gate's enable, and the gate's clock
+pin lies 0.9 ns ahead of the registers' (the gate's own delay and the
+inverter pair below it), against a setup time of 0.46 ns at ss. The frozen
+flow now keeps a setup margin in its repair after the tree and at global
+route (``setup_margin`` in flow/settings.tcl). Two builds were run side by
+side, 8 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup margin
+     - frozen, flow's report
+     - ECO, flow's report
+     - ECO failing endpoints
+   * - none
+     - +0.017 ns
+     - -0.351 ns
+     - 78
+   * - 0.35 ns
+     - +0.147 ns
+     - -0.524 ns
+     - 115
+   * - 0.5 ns
+     - +0.371 ns
+     - -0.083 ns
+     - 4
+
+With 0.5 ns the sign-off reads (partial runs on the build of 7749493):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - dharana_qm
+     - dharana_qm-eco
+   * - setup, func / shift, ss
+     - +0.419 / +2.648 ns
+     - +0.213 / +2.415 ns
+   * - hold, ff
+     - +0.102 ns
+     - +0.086 ns
+   * - ``clk_core`` mean arrival, skew, port skew
+     - 2.92, 0.346, 0.153 ns
+     - (not run)
+   * - clock slew at typical
+     - 106 ps
+     - (not run)
+   * - clock / sequential / combinational power
+     - 15.35 / 12.68 / 8.16 mW
+     - (not run)
+   * - workload power
+     - 163.17 mW
+     - (not run)
+
+The four gate enables that the flow still counts as missed in the ECO
+pass in the sign-off, whose extraction and timer read these paths about
+0.3 ns better than the flow's own report. The whole sign-off of both
+layouts is in release_1_1.rst.
+
+Open after these runs:
 
 * The gate of the east port's skid register takes its enable from
   ``cm_ready`` directly, and its clock pin lies 0.72 ns ahead of the mean
@@ -130,5 +227,6 @@ Open after this run:
 * ``clk_core_tap_2`` is left 0.165 ns early of the taps' target after the
   tap sizing, and the taps spread wider once routed. Evening the taps again
   after global route was not tried.
-* Not run: a whole sign-off, the kit-update ECO on this layout, the scan
-  shift simulation and the hand-off views.
+* The whole sign-off, the kit-update ECO on this layout, the scan shift
+  simulation and the hand-off views were run later, in the clean ``make
+  signoff`` of release_1_1.rst.
