@@ -159,3 +159,326 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
      - Such cells are discarded and counted at admission, dequeues answer
        empty, and management reads give depth 0.
      - ``management``, ``circuits``
+
+Release 1.1
+-----------
+
+Release 1.1's clock gates (the plan's RTL freeze section, Release 1.1) were
+reviewed against the requirements, the interface specification and the
+plan by working the cases below through the gated RTL and release 1.0's RTL
+cycle by cycle. The gate model, the changed units, the unit tests of the
+gates, the core unit test, the testbench's test mode, management and
+circuits runs and the constraints were read. The depth and tree unit test
+(512 and 200 circuits), the crossing unit test (three seeds) and the core
+unit test at 352 circuits (smoke, rates, reset and random) were run and
+passed. For the review, four lockstep benches ran each changed unit of
+1.0 and 1.1 side by side on the same inputs (the tree at 352 circuits with
+200,000 random cycles and the directed cases below, the east port with
+``cm_ready`` high, alternating and random, the management unit with 5,953
+commands, the crossing with random writes), with the test enable and
+resets inside a cycle. None showed a difference, and each was seen to fail
+on a planted fault. They are not kept in the project. Not run for the
+review: the testbench, ``make unit-planted``, the four-state check, the
+layout flow and the sign-off.
+
+No case gives a port, or a register that a port can show, a different value
+from release 1.0 on any cycle in functional mode or around a reset. Four
+cases are covered only in part (R1.1-5, R1.1-11, R1.1-13, R1.1-15) and
+one is not covered by any test (R1.1-12). The two timing cases rest on the
+sign-off's slack check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.1-1
+     - Circuits 4 and 5 share the level-2 stage node of circuits 4 to 7
+       and are both at depth 3, so the node holds circuit 4. At edge n a
+       dequeue takes 4 to 2 and an enqueue takes 5 to 4. In cycle n+1 the
+       node's winner is (5, 4) against (4, 3) held, its gate passes one
+       pulse at n+1, level 4 loads at n+2 and the root shows circuit 5,
+       depth 4 from cycle n+5, as in 1.0.
+     - none
+     - No change needed. The enable compares the node's whole winner with
+       the held value, so any number of changes under one node in one
+       cycle gives one load of the final winner.
+     - ``tb_qm_depth_tree``, "three buses on one circuit and on
+       neighbours" (16, 17 and 18 in one cycle) and hot-circuit traffic,
+       with every stage node held to an ungated copy and its pulses
+       counted at every falling edge
+   * - R1.1-2
+     - The node of circuits 4 to 7 holds circuit 6 at depth 5, and at edge
+       n circuit 5 rises from 4 to 5. Level 1 gives 5 and 6, level 2 keeps
+       the left child on the tie, so the winner is (5, 5) against (6, 5)
+       held. Only the index bits differ (01 against 10), the gate passes a
+       pulse at n+1 and ``max_circuit`` is 5 from n+5. With 5 held and 6
+       rising to 5 there is no pulse, where 1.0 reloaded the same value.
+     - none
+     - No change needed. The enable takes the ``WIDTH`` index bits, which
+       are all the bits that can differ, and the tie rule stays in the
+       compare, which the change did not touch.
+     - ``tb_qm_depth_tree``, "one cell on every circuit, ties go to
+       circuit 1" and its drain. A copy with the index term removed from
+       the enable failed it at cycle 528 ("stage of level 2 node 0 holds
+       circuit 1 depth 1, ungated copy circuit 2 depth 1"), so the test
+       exercises index-only loads.
+   * - R1.1-3
+     - The node of circuits 4 to 7 holds circuit 5 at depth 5. (a) At edge
+       n an enqueue and a dequeue on 5 leave it at 5. (b) At edge n
+       circuit 6 rises from 3 to 4 and 7 falls from 2 to 1. (c) Circuit 5
+       rises to 6 at n and falls back to 5 at n+1. In (a) and (b) the
+       winner stays (5, 5) and the gate passes no pulse. In (c) the node
+       loads 6 at n+1 and 5 at n+2, and with 5 as the longest queue the
+       root shows depth 6 in cycle n+5 only, as in 1.0.
+     - none
+     - No change needed. A pulse is skipped only when the winner equals
+       the held value, so no load of a new value is lost.
+     - ``tb_qm_depth_tree``, random traffic with all three buses on one
+       circuit (48 to 53 cycles a run) and enqueue and dequeue together.
+       The pulse count fails on any pulse where the winner is unchanged
+       (4.8 million skipped loads judged in each 512-circuit run).
+   * - R1.1-4
+     - Circuits 3 and 9 are at depth 7, so the level-4 node of circuits 0
+       to 15 holds 3. At edge n circuit 3 falls to 6 and 2 rises to 7. The
+       level-2 node of 0 to 3 sees (2, 7) against (3, 7) and loads at n+1.
+       The level-4 node then sees the same change of index only and loads
+       at n+2, and ``max_circuit`` is 2 from cycle n+5.
+     - none
+     - No change needed. Each stage compares against its own inputs, the
+       registered outputs of the stage below, so a change of index moves
+       up one stage a cycle as before.
+     - ``tb_qm_depth_tree``, as R1.1-2. The copy without the index term
+       also missed loads at level 4 node 0 in cycles 530 and 531.
+   * - R1.1-5
+     - At the delivered 352 circuits the node of circuits 320 to 351
+       (level 6) registers 5 index bits, the node of 256 to 351 (level 8)
+       7 bits and the root (level 9) 9 bits. With 351 and 320 at depth 9
+       the node gives 320, and with 255 and 256 at depth 9 the root gives
+       255, in both releases on every cycle.
+     - none
+     - No change needed. The partial nodes use the same enable on their
+       own ``WIDTH`` bits.
+     - Not covered by the per-node check at 352: ``tb_qm_depth_tree``
+       builds 512 and 200 circuits only (odd root stage at 512, partial
+       nodes at 200). At 352 the tree is checked at its outputs only,
+       through ``tb_core`` and ``circuits``.
+   * - R1.1-6
+     - ``rst_core_n`` falls in mid-traffic. ``core_rst_n`` clears every
+       stage register, ``dropped_q``, ``pushed_out_q``, ``cm_valid``,
+       ``skid_valid_q`` and ``fifo_count_q`` at once through their
+       asynchronous resets, whatever the gates do. While it is low every
+       enable is 0 (counters, ``busy_q`` and ``word_valid_q`` are 0), and
+       each latch takes that in every low phase of ``clk_core``, so no
+       gate pulses at the first edge after ``core_rst_n`` rises (the
+       second edge after the pin). ``skid_q`` and ``fifo_q`` keep
+       pre-reset words, as in 1.0, and are not selected before they are
+       loaded.
+     - none
+     - No change needed. The gated registers that have a reset keep it
+       asynchronous, and every gate's enable is 0 in reset.
+     - ``tb_core`` ``reset`` (core reset of 8 cycles in traffic, gates
+       judged from the first edge after); ``tb_qm_depth_tree`` "reset in
+       mid-traffic" (traffic from the first cycle after); ``reset_core``
+       and ``reset_random`` (access in the first cycle after)
+   * - R1.1-7
+     - ``rst_line_n`` falls just after the ``clk_line`` edge that writes
+       word 4 of a cell into buffer 2 and registers word 5. ``ready_q``
+       clears at once, so no further word is accepted. Word 5 is written
+       at the next edge (one pulse on its gate), ``line_active`` falls at
+       the second edge, and no word gate pulses after that. There is no
+       commit, the write pointer stays 2, and the next cell rewrites words
+       0 to 12 of buffer 2 before its commit. The stale words, which have
+       no reset in either release, are never read.
+     - none
+     - No change needed. Each word gate's enable is 1.0's load condition
+       of that word, so the writes and the commit are 1.0's at every edge.
+     - ``tb_qm_crossing`` line reset sweep (176 offsets a quarter
+       ``clk_line`` cycle apart, one-edge and minimum pulses), with each
+       word gate's pulses and an ungated copy of the 52 words checked at
+       every ``clk_line`` falling edge (625 partial cells dropped by reset
+       in seed 3)
+   * - R1.1-8
+     - ``rst_core_n`` falls 0.2 ns before a ``clk_line`` edge that writes
+       word 7 of buffer 2. ``core_rst_line_n`` clears ``line_active``,
+       ``word_count_q`` and the write pointer at once, so ``load`` falls
+       inside the latch's setup window and the word may take the data,
+       keep its value or go metastable, as 1.0's flop could when its load
+       select fell inside its setup window. As those registers clear, the
+       load of buffer 0 word 0 may glitch, and the latch passes it only if
+       it lasts to the rising edge. The pins' releases follow, apart:
+       ``core_rst_n`` and ``core_rst_line_n`` rise two edges of their own
+       clocks after ``rst_core_n``, and ``line_active`` stays 0 until
+       ``rst_line_n`` has been high for two ``clk_line`` edges, so no word
+       gate pulses before a first word is framed.
+     - none
+     - No change needed. Every word that the reset can disturb belongs to
+       a cell that the same reset voids, since both pointers restart at 0
+       and every word of a cell is written before its commit.
+     - ``tb_qm_crossing`` core and both-reset sweeps (176 offsets each,
+       skew up to one ``clk_line`` cycle), power-up with the pins
+       released 0 to 20 ns apart in either order, 150 random resets.
+       Simulation does not model the metastable outcome.
+   * - R1.1-9
+     - Write pointer 6 and read pointer 2, so buffers 2, 3, 0 and 1 hold
+       cells and ``cin_ready`` is low. The core reads buffer 2 and, at the
+       edge that ends word 12, advances the read pointer to 3. The line
+       sees it two ``clk_line`` edges later, raises ``cin_ready`` at the
+       third, registers a first word at the fourth and writes buffer 2
+       word 0 at the fifth, at least four ``clk_line`` cycles (51 ns)
+       after the core's last read of that buffer. Buffer 2 is reached
+       again through the wrap of the 3-bit pointers (7 to 0) in the same
+       way.
+     - none
+     - No change needed. The gates change which edges reach a word, not
+       when a word may be written, so a word is never written while the
+       core reads its cell.
+     - ``tb_qm_crossing`` "buffers full" (four cells held, ``cin_ready``
+       low for 13 cycles, then takes resume), "full rate" and the take
+       delay sweep (up to 480 ns late), with the ``buffer_owned``
+       assertion, the ungated copy and every cell's data checked, about
+       3,750 cells a seed (470 pointer wraps)
+   * - R1.1-10
+     - At power-up ``command_q``, the response registers, ``skid_q``,
+       ``fifo_q`` and the crossing words are unknown, as in 1.0, and so is
+       each gate's latch until the first low phase of its clock with a
+       known enable. An edge of an unknown gated clock meets a load
+       condition that is unknown or low (``load``, ``command_load``,
+       ``gather``, ``skid_load``, or the FIFO's shift and take), so the
+       register keeps its value. Each is read only behind a qualifier with
+       a reset (``busy_q``, ``response_pending``, ``skid_valid_q``,
+       ``fifo_count_q``, the crossing pointers), so no control output is
+       unknown after reset.
+     - none
+     - No change needed. The registers without reset and their
+       qualifiers are 1.0's, and the tree's stage registers and the two
+       counters keep their reset.
+     - the four-state check of the control outputs (``make xcheck``),
+       which the plan gives as passing on 1.1 (not run in this review);
+       ``tb_qm_crossing`` from a random start state
+   * - R1.1-11
+     - ``test_mode`` is 1 and ``scan_en`` 0, so all 177 gates pass every
+       edge. While a cell streams into buffer 1, the 51 crossing words
+       whose ``load`` is 0 keep their value through the load condition
+       kept in front, as do ``command_q`` and the response registers over
+       a threshold write and a read. The tree loads its winner on every
+       edge, as 1.0 did, the counters add a zero ``drop`` or ``pushout``,
+       and the FIFO block computes its own value when it neither shifts
+       nor takes a word. With ``scan_en`` high the chains shift.
+     - none
+     - No change needed. The load conditions kept in front make test mode
+       equal to 1.0 for every 1.1 gate. Note that the holding FIFO's
+       descriptor registers, gated since 1.0, have no such condition, so
+       test mode differs from functional mode there in both releases.
+     - ``tb_qm_depth_tree`` test enable run (500 cycles); ``test_mode``
+       (cells, writes and reads in test mode, checked at the ports; not
+       run here); scan shift simulation. ``tb_qm_crossing`` and
+       ``tb_core`` tie the test enable low, and a crossing copy without
+       the condition in front of ``word_q`` passed ``tb_qm_crossing``.
+   * - R1.1-12
+     - ``test_mode`` is 1. In cycle n ``cm_valid`` is 1 with word A,
+       ``cm_ready`` is 0 and word B is consumed, so ``skid_q`` takes B and
+       ``skid_valid_q`` is set. In cycle n+1 ``cm_ready`` is still 0 and
+       ``consume`` is 0, the open gate passes the edge, and the kept
+       ``skid_load`` condition holds B while the FIFO head C is on
+       ``upstream``. In cycle n+2 A is taken and B goes to the port, as in
+       1.0. Without the kept condition B would be replaced by C.
+     - none
+     - No change needed. The skid register keeps its load condition
+       behind the gate.
+     - not covered: ``test_mode`` holds ``cm_ready`` high, and
+       ``tb_core`` ties the test enable low, so no test stalls the east
+       port in test mode
+   * - R1.1-13
+     - A threshold write (circuit 40, value 4) is decided at phase 4 of
+       cell time n and a read of circuit 40 at phase 4 of n+1. The command
+       gate pulses at the end of phase 6 of n and of n+1, 13 cycles apart.
+       Between them ``command_q`` holds the write, which
+       ``state_write_circuit`` and ``state_write_data`` (ungated) follow as
+       in 1.0, and the write is issued at phase 9 of n. In n+1 the gather
+       gate pulses once at phase 10, and the response takes the read's
+       command word, threshold 4 and the counters of that edge.
+     - none
+     - No change needed. Both enables are 1.0's load conditions. A lockstep
+       run of both releases with 2,928 commands 13 cycles after another
+       agreed.
+     - ``circuits`` (351 threshold writes, then 351 reads, back to back,
+       every response checked; not run here). ``tb_core`` holds
+       ``command_q`` and the response registers to ungated copies every
+       cycle, but its runs here loaded ``command_q`` 8 times and counted
+       no spacing, so the pair is not shown in the unit test.
+   * - R1.1-14
+     - A read is gathered at phase 10 of cell time n, and its response is
+       sent in n+1. The next read is decided at phase 4 only with
+       ``reader_idle``, after the east reader has issued word 12 of the
+       response, and each word is sampled into ``word_data_q`` one cycle
+       after its issue. The gather at the end of phase 10, at least five
+       cycles after the last sample, therefore reloads the response
+       registers only after every word of the previous response has been
+       taken. With ``cm_ready`` low the reader
+       stops at three outstanding words and the read waits whole cell
+       times, in both releases.
+     - none
+     - No change needed. The gather gate's enable is 1.0's load condition,
+       and the order comes from ``reader_idle``, which the change did not
+       touch.
+     - ``circuits`` (351 reads back to back) and ``management``; ``tb_core``
+       sends one read at a time
+   * - R1.1-15
+     - ``cm_ready`` alternates 1 and 0 while a cell streams. In a cycle with
+       ``cm_ready`` 1 the port word W0 is taken, W1 moves from ``skid_q``
+       to the port, ``consume`` is 0 and the capture register's W3 enters
+       the FIFO behind W2 (one FIFO pulse). In the next cycle W1 waits, W2
+       moves from the FIFO head to ``skid_q`` (one skid pulse) and the FIFO
+       shifts without a new word (one FIFO pulse). The pattern repeats
+       with ``outstanding_q`` at 2 and 3 and one word taken every two
+       cycles, in order, as in 1.0.
+     - none
+     - No change needed. Both enables equal the conditions under which
+       1.0's blocks changed the registers, the shift without a new word
+       included. A lockstep run with the strict alternation (10,000 skid
+       and 19,998 FIFO loads in 20,000 cycles) agreed.
+     - ``tb_core`` smoke and random (``cm_ready`` low one cycle in 4 and
+       in 8), with ungated copies of the FIFO entries and ``skid_q``
+       checked every cycle; ``link``. No run holds the strict
+       alternation.
+   * - R1.1-16
+     - The enable of the level-2 node of circuits 36 to 39 runs about 35
+       cells from a depth counter through both compare levels and the
+       13-bit and index compares, and must meet the gate's 0.46 ns setup
+       at ss against a clock pin 0.87 to 0.9 ns ahead of the registers. If
+       it missed with circuit 37 rising from 9 to 10 over 36 at 9 at edge
+       n, the latch would keep 0 at n+1 while D is (37, 10). The node
+       would load one cycle late and the root would show 37 in cycle n+6,
+       or a runt pulse could load part of its 15 flops. Either reaches the
+       push-out victim at the ports.
+     - none
+     - No change needed while the check holds. The gate's setup is timed
+       as a setup check. The first 1.1 layout met it with +0.369 ns in the
+       flow's report, and with the 0.5 ns repair margin the sign-off's
+       slack check gave setup +0.419 ns (frozen) and +0.213 ns (ECO), while
+       the flow's own report of the ECO still shows -0.083 ns on four of
+       these enables.
+     - the sign-off's slack check, partial runs at 7749493 in the record
+       of the first 1.1 layout in runs/; the whole sign-off of 1.1 is not
+       recorded
+   * - R1.1-17
+     - ``cm_ready`` arrives 4.5 ns after the mean clock arrival (the east
+       input delay) and reaches the skid gate's enable through
+       ``load_port`` and ``skid_load``. The gate's clock pin lies 0.72 ns
+       before the mean arrival, so the path has about
+       10 - 4.5 - 0.72 - 0.46 - 0.3 = 4.0 ns, about 1 ns less than 1.0's
+       path into the skid register. If it missed in a stall cycle,
+       ``skid_valid_q`` would be set while ``skid_q`` kept its old word,
+       and that word would go out at the port. The hold side gains the
+       0.72 ns.
+     - none
+     - No change needed. The path is two gates after the port in about
+       4.0 ns, and the sign-off's slack check passes in functional mode.
+       The record lists the reduced margin as open.
+     - the sign-off's slack check, partial runs at 7749493 in the record
+       of the first 1.1 layout in runs/
