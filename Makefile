@@ -111,6 +111,9 @@ $(eval $(call layout_stage,9_route_global,route_global))
 $(eval $(call layout_stage,10_route_detail,route_detail))
 $(eval $(call layout_stage,11_eco,eco))
 
+# The floorplan places the pins from release 1.0's table
+$(STAMPS)/1_floorplan.sha: flow/pins_release_1_0.tcl
+
 # From the clock tree on, stages time both sign-off modes
 $(foreach stage,8_cts 9_route_global 10_route_detail 11_eco,$(eval $(STAMPS)/$(stage).sha: flow/scenes.tcl flow/reports.tcl))
 
@@ -124,6 +127,7 @@ $(BUILD)/layout/%.def: $(BUILD)/layout/%.odb ;
 PLACED_DEF ?= $(BUILD)/layout/7_place.def
 check-floorplan: $(if $(filter $(BUILD)/%,$(PLACED_DEF)),$(PLACED_DEF))
 	DEF=$(PLACED_DEF) $(LAYOUT) flow/check_floorplan.tcl
+	python3 flow/pin_table.py --table flow/pins_release_1_0.tcl --def $(PLACED_DEF)
 
 # Picture of the placed design
 picture: $(BUILD)/$(TOP)_placed.png

@@ -167,78 +167,34 @@ foreach row [list $north_row $south_row] {
   }
 }
 
-# Place the pins by edge
-proc port_names {pattern} {
-  set names [lmap port [get_ports $pattern] { get_name $port }]
-  if {![llength $names]} {
-    error "floorplan: no port matches $pattern"
+# Place the pins where release 1.0 has them
+# The pin placer follows the netlist, and release 1.1's gated netlist moved
+# 117 of the 170 signal pins within their edges. The pins, their order and
+# their layers are part of the block's interface, so they are copied from
+# release 1.0's floorplan (flow/pin_table.py wrote the table). That layout
+# put each edge's pins in the regions below: west and east in the channel,
+# the scheduler pins over the two northern gaps nearest the state bank, and
+# the south pins in the gaps of the south row, clk_core in the clock gap.
+source flow/pins_release_1_0.tcl
+set tech [ord::get_db_tech]
+set placed_pins 0
+foreach {name layer x1 y1 x2 y2 status} $release_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: pin table names $name, which the netlist lacks"
   }
-  return $names
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  # The database writes FIRM as DEF's FIXED
+  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+  incr placed_pins
 }
-set west_pins [concat [port_names clk_line] [port_names cin_*]]
-set east_pins [port_names cm_*]
-set scheduler_request_pins [concat [port_names sch_deq_*] [port_names sch_rsp_*]]
-set scheduler_release_pins [port_names sch_rel_*]
-set south_pins [concat [port_names rst_*] [port_names test_mode] [port_names scan_*]]
-
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$channel_bottom + 20}]-[expr {$channel_top - 20}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$channel_bottom + 20}]-[expr {$channel_top - 20}]
-
-# Put the scheduler pins over the two northern gaps nearest the state bank
-proc gap_span {left right} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {[[$left getBBox] xMax] / double($dbu) + 5}]-[expr {[[$right getBBox] xMin] / double($dbu) - 5}]
-}
-set_io_pin_constraint -pin_names $scheduler_request_pins -region top:[gap_span [lindex $north_row 2] [lindex $north_row 3]]
-set_io_pin_constraint -pin_names $scheduler_release_pins -region top:[gap_span [lindex $north_row 3] [lindex $north_row 4]]
-
-# Put the south pins in the gaps of the south row
-# A pin under a macro is routed around it, which made a global-route hot
-# spot under u_link_ram6. clk_core, rst_core_n and the test controls share
-# the gap under the middle of the logic, where the clock trunk rises.
-# rst_line_n and the line chains' scan ports take the westmost gap, near the
-# line domain, and the core chains' scan ports, whose chains are stitched
-# along the channel from west to east, are spread over the other gaps in
-# that order.
-set south_gaps [lmap left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] { gap_span $left $right }]
-set clock_gap_span [lindex $south_gaps $clock_gap]
-lassign [split $clock_gap_span -] gap_left gap_right
-set clock_x [expr {round(($gap_left + $gap_right) / 2 / $site_width) * $site_width + $site_width / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
-puts [format "floorplan: clk_core at x %.2f in south gap %d (%s um)" $clock_x $clock_gap $clock_gap_span]
-
-proc chain_index {name} {
-  regexp {\[([0-9]+)\]} $name -> index
-  return $index
-}
-set gap_pins [lrepeat [llength $south_gaps] {}]
-set core_gaps {}
-for {set gap 1} {$gap < [llength $south_gaps]} {incr gap} {
-  lappend core_gaps $gap
-}
-lset gap_pins $clock_gap [concat [port_names rst_core_n] [port_names test_mode] [port_names scan_en]]
-lset gap_pins 0 [port_names rst_line_n]
-foreach name [concat [port_names scan_in*] [port_names scan_out*]] {
-  set chain [chain_index $name]
-  if {$chain < $line_scan_chains} {
-    set gap 0
-  } else {
-    set share [expr {($chain - $line_scan_chains) * [llength $core_gaps] / ($scan_chains - $line_scan_chains)}]
-    set gap [lindex $core_gaps $share]
-  }
-  lset gap_pins $gap [concat [lindex $gap_pins $gap] [list $name]]
-}
-set placed_south 0
-foreach span $south_gaps pins $gap_pins {
-  if {[llength $pins]} {
-    set_io_pin_constraint -pin_names $pins -region bottom:$span
-    incr placed_south [llength $pins]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    error "floorplan: [$bterm getName] has no row in the pin table"
   }
 }
-if {$placed_south != [llength $south_pins]} {
-  error "floorplan: $placed_south of [llength $south_pins] south pins given a gap"
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+puts "floorplan: $placed_pins pins placed from release 1.0's table"
 
 # Cut rows around the macros and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
