@@ -205,8 +205,10 @@ unit:
 	tests/unit/run_crossing.sh
 	tests/unit/run_core.sh
 
-# Each clock gate enable stuck at 1 and at 0, in copies of the RTL; about
-# 20 minutes, since every core fault builds the whole block
+# Clock gate enables stuck at 1, stuck at 0 or short of a term, and load
+# conditions kept in front of gated registers left out, in copies of the
+# RTL; about 40 minutes with one build job, since every core fault builds
+# the whole block
 unit-planted:
 	tests/unit/run_planted.sh
 

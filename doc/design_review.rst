@@ -182,10 +182,11 @@ review: the testbench, ``make unit-planted``, the four-state check, the
 layout flow and the sign-off.
 
 No case gives a port, or a register that a port can show, a different value
-from release 1.0 on any cycle in functional mode or around a reset. Four
-cases are covered only in part (R1.1-5, R1.1-11, R1.1-13, R1.1-15) and
-one is not covered by any test (R1.1-12). The two timing cases rest on the
-sign-off's slack check.
+from release 1.0 on any cycle in functional mode or around a reset. One
+case is covered only in part (R1.1-13). R1.1-5, R1.1-11, R1.1-12 and
+R1.1-15 are covered by unit test runs added after the review, each of which
+was seen to fail on a planted fault that ``make unit-planted`` repeats. The
+two timing cases rest on the sign-off's slack check.
 
 .. list-table::
    :header-rows: 1
@@ -263,10 +264,15 @@ sign-off's slack check.
      - none
      - No change needed. The partial nodes use the same enable on their
        own ``WIDTH`` bits.
-     - Not covered by the per-node check at 352: ``tb_qm_depth_tree``
-       builds 512 and 200 circuits only (odd root stage at 512, partial
-       nodes at 200). At 352 the tree is checked at its outputs only,
-       through ``tb_core`` and ``circuits``.
+     - ``tb_qm_depth_tree`` at 352 circuits (seed 5) beside 512 and 200,
+       with all 119 stage nodes held to an ungated copy and their pulses
+       counted at every falling edge, and the directed ties of this case
+       (351, then 320, 256 and 255 at depth 9, each an index-only load of
+       the partial nodes). A copy with the index term left out of the
+       partial nodes' enables failed it at cycle 532 ("stage of level 9
+       node 0 holds circuit 1 depth 1, ungated copy circuit 2 depth 1"),
+       and a copy with their enables stuck at 1 at cycle 5 ("stage gate of
+       level 8 node 1 (circuits from 256): 1 pulses, expected 0").
    * - R1.1-6
      - ``rst_core_n`` falls in mid-traffic. ``core_rst_n`` clears every
        stage register, ``dropped_q``, ``pushed_out_q``, ``cm_valid``,
@@ -374,11 +380,19 @@ sign-off's slack check.
        equal to 1.0 for every 1.1 gate. Note that the holding FIFO's
        descriptor registers, gated since 1.0, have no such condition, so
        test mode differs from functional mode there in both releases.
-     - ``tb_qm_depth_tree`` test enable run (500 cycles); ``test_mode``
-       (cells, writes and reads in test mode, checked at the ports; not
-       run here); scan shift simulation. ``tb_qm_crossing`` and
-       ``tb_core`` tie the test enable low, and a crossing copy without
-       the condition in front of ``word_q`` passed ``tb_qm_crossing``.
+     - ``tb_qm_crossing`` seed 4 with the test enable high (every word
+       gate passes every ``clk_line`` edge, and the 52 words are held to
+       the ungated copy at every falling edge); ``tb_core`` ``test_stalls``
+       (test mode from reset, 45 cells with east port stalls, a threshold
+       write and a read, with ``command_q``, the response registers, the
+       counters, the FIFO entries and ``skid_q`` held to ungated copies
+       every cycle); ``tb_qm_depth_tree`` test enable run (500 cycles);
+       ``test_mode`` (not run here); scan shift simulation. Copies without
+       the condition in front of ``word_q`` or ``circuit_q`` failed the
+       crossing run ("buffer 0 word 0 holds f46e7a9e, ungated copy
+       86efb09a"), and copies without it in front of ``command_q`` or the
+       response registers failed ``test_stalls`` ("command_q 00000000,
+       ungated copy 121e800b").
    * - R1.1-12
      - ``test_mode`` is 1. In cycle n ``cm_valid`` is 1 with word A,
        ``cm_ready`` is 0 and word B is consumed, so ``skid_q`` takes B and
@@ -390,9 +404,14 @@ sign-off's slack check.
      - none
      - No change needed. The skid register keeps its load condition
        behind the gate.
-     - not covered: ``test_mode`` holds ``cm_ready`` high, and
-       ``tb_core`` ties the test enable low, so no test stalls the east
-       port in test mode
+     - ``tb_core`` ``test_stalls``: in test mode ``cm_ready`` is held low
+       for 2 to 5 cycles at a time while 30 cells stream (189 stalls of two
+       cycles or more, 345 cycles in which ``skid_q`` kept its word against
+       a different one on ``upstream``), with ``skid_q`` held to an ungated
+       copy every cycle and every cell checked at the port. A copy without
+       ``skid_load`` in front of ``skid_q`` passed ``alternate`` and failed
+       ``test_stalls`` ("east skid register holds 0000033c0001, ungated
+       copy 0000023c0001", then "east cell mismatch").
    * - R1.1-13
      - A threshold write (circuit 40, value 4) is decided at phase 4 of
        cell time n and a read of circuit 40 at phase 4 of n+1. The command
@@ -442,10 +461,18 @@ sign-off's slack check.
        1.0's blocks changed the registers, the shift without a new word
        included. A lockstep run with the strict alternation (10,000 skid
        and 19,998 FIFO loads in 20,000 cycles) agreed.
-     - ``tb_core`` smoke and random (``cm_ready`` low one cycle in 4 and
-       in 8), with ungated copies of the FIFO entries and ``skid_q``
-       checked every cycle; ``link``. No run holds the strict
-       alternation.
+     - ``tb_core`` ``alternate``: 30 cells back to back with ``cm_ready``
+       1, 0, 1, 0 from before the first word to after the last, checked
+       every cycle (390 words in 831 cycles, 388 skid and 770 FIFO loads,
+       384 shifts without a new word, and no cycle with ``cm_ready`` high
+       and no word at the port between the first word and the last), with
+       ungated copies of the FIFO entries and ``skid_q`` checked every
+       cycle and every cell checked at the port. ``test_stalls`` repeats
+       the alternation in test mode. A copy whose FIFO enable left out the
+       shift without a new word failed ``alternate`` ("u_east_out.u_fifo_gate:
+       0 pulses, expected 1", then "east FIFO entry 0 holds 000003460001,
+       ungated copy 000004460001"). Also ``smoke`` and ``random``
+       (``cm_ready`` low one cycle in 4 and in 8) and ``link``.
    * - R1.1-16
      - The enable of the level-2 node of circuits 36 to 39 runs about 35
        cells from a depth counter through both compare levels and the

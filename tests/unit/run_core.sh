@@ -45,7 +45,7 @@ run() {
 }
 
 # Circuits above CIRCUITS need a smaller build
-scenarios=${SCENARIOS:-smoke thresholds rates keep_eof walk_offsets pushout_wait reset random range}
+scenarios=${SCENARIOS:-smoke thresholds rates keep_eof walk_offsets pushout_wait reset random alternate test_stalls range}
 built=""
 for scenario in $scenarios; do
   case "$scenario" in

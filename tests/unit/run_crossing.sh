@@ -9,6 +9,7 @@ rtl=${RTL_DIR:-$root/rtl}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 jobs=${JOBS:-4}
 seeds=${SEEDS:-"1 2 3"}
+test_seeds=${TEST_SEEDS:-4}
 result=0
 
 mkdir -p "$build"
@@ -39,6 +40,17 @@ for seed in $seeds; do
     2>&1 | tee "$build/seed$seed.log"
   if [ "${PIPESTATUS[0]}" -ne 0 ] || ! grep -q '^PASS' "$build/seed$seed.log"; then
     echo "FAIL: seed $seed"
+    result=1
+  fi
+done
+
+# Run again with the test enable high and expect PASS
+for seed in $test_seeds; do
+  echo "run: seed $seed, test enable high"
+  "$build/obj/Vtb_qm_crossing" "+seed=$seed" "+verilator+seed+$seed" "+verilator+rand+reset+2" +test_enable \
+    2>&1 | tee "$build/test_seed$seed.log"
+  if [ "${PIPESTATUS[0]}" -ne 0 ] || ! grep -q '^PASS' "$build/test_seed$seed.log"; then
+    echo "FAIL: seed $seed, test enable high"
     result=1
   fi
 done

@@ -13,11 +13,14 @@ result=0
 mkdir -p "$build"
 
 # Build one size of the testbench
+# The C++ is compiled without optimization, because optimizing the
+# per-node checks takes about 40 s a size and saves only a few seconds of
+# simulation.
 compile() {
   local name=$1
   local circuits=$2
   echo "build: $name (CIRCUITS $circuits)"
-  if ! verilator --binary --timing -j "$jobs" --Mdir "$build/$name" \
+  if ! verilator --binary --timing -j "$jobs" --Mdir "$build/$name" -MAKEFLAGS "OPT_FAST=-O0" \
       -DFUNCTIONAL -DUNIT_DELAY= \
       --top-module tb_qm_depth_tree -GCIRCUITS="$circuits" \
       "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
@@ -62,15 +65,26 @@ run_assertion() {
   fi
 }
 
-if compile c512 512; then
+# Sizes to build, every one unless named
+sizes=${SIZES:-"512 200 352"}
+wanted() {
+  [[ " $sizes " == *" $1 "* ]]
+}
+
+if wanted 512 && compile c512 512; then
   run_clean c512 +seed=1
   run_clean c512 +seed=7
   run_assertion c512 underflow underflow
   run_assertion c512 overflow overflow
 fi
 
-if compile c200 200; then
+if wanted 200 && compile c200 200; then
   run_clean c200 +seed=3
+fi
+
+# Delivered size, whose partial nodes differ from those of 200 circuits
+if wanted 352 && compile c352 352; then
+  run_clean c352 +seed=5
 fi
 
 if [ "$result" -eq 0 ]; then

@@ -11,7 +11,9 @@ result=0
 mkdir -p "$build"
 
 # Plant one fault in a copy of the RTL and expect its unit test to fail
-# with every message named in one of its logs
+# with every message named in one of its logs. The core scenarios and the
+# tree sizes can be set for one fault with scenarios=... and sizes=... in
+# front of the call.
 plant() {
   local name=$1
   local file=$2
@@ -44,7 +46,8 @@ PY
   fi
 
   echo "plant: $name, $file: '$from' becomes '$to'"
-  RTL_DIR=$copy/rtl BUILD_DIR=$copy/build SEEDS=1 SCENARIOS=random "$root/tests/unit/$test" > "$copy/run.log" 2>&1
+  RTL_DIR=$copy/rtl BUILD_DIR=$copy/build SEEDS=1 SCENARIOS="${scenarios:-random}" SIZES="${sizes:-}" \
+    "$root/tests/unit/$test" > "$copy/run.log" 2>&1
   local status=$?
   if [ "$status" -eq 0 ]; then
     echo "FAIL: $name passed $test"
@@ -67,11 +70,29 @@ plant cdc_enable_high qm_cdc_fifo.sv ".enable      (load)," ".enable      (1'b1)
 plant cdc_enable_low qm_cdc_fifo.sv ".enable      (load)," ".enable      (1'b0)," run_crossing.sh \
   "gate: 0 pulses, expected 1" "ungated copy"
 
+# Crossing buffer words without the load condition kept in front, which
+# only the run with the test enable high can show
+plant cdc_word_hold qm_cdc_fifo.sv $'        if (load) begin\n          word_q <= write_data;\n        end' \
+  '        word_q <= write_data;' run_crossing.sh \
+  "ungated copy" "test enable 1, "
+plant cdc_circuit_hold qm_cdc_fifo.sv $'          if (load) begin\n            circuit_q <= write_circuit;\n          end' \
+  '          circuit_q <= write_circuit;' run_crossing.sh \
+  "ungated copy" "test enable 1, "
+
 # Comparison tree stage gates
 plant tree_enable_high qm_max_tree.sv ".enable      (change)," ".enable      (1'b1)," run_depth_tree.sh \
   "1 pulses, expected 0"
 plant tree_enable_low qm_max_tree.sv ".enable      (change)," ".enable      (1'b0)," run_depth_tree.sh \
   "0 pulses, expected 1" "ungated copy"
+
+# Partial nodes of the delivered size: the index term left out of the
+# enable, and the enable stuck at 1
+sizes=352 plant tree_partial_index qm_max_tree.sv \
+  "assign change = winner_depth != depth_q || winner_index[WIDTH-1:0] != index_q;" \
+  "assign change = winner_depth != depth_q || (USED == SPAN && winner_index[WIDTH-1:0] != index_q);" run_depth_tree.sh \
+  "ungated copy" "level 9 node 0 (circuits from 0): 0 pulses, expected 1"
+sizes=352 plant tree_partial_high qm_max_tree.sv ".enable      (change)," ".enable      (change || USED != SPAN)," \
+  run_depth_tree.sh "level 8 node 1 (circuits from 256): 1 pulses, expected 0"
 
 # Management and east port gates, in the random scenario of the core test
 for gate in dropped:drop pushed_out:pushout command:command_load gather:gather; do
@@ -90,6 +111,28 @@ for gate in fifo:fifo_load skid:skid_load; do
   plant "east_${name}_low" qm_east_out.sv ".enable      ($enable)," ".enable      (1'b0)," run_core.sh \
     "u_east_out.u_${name}_gate: 0 pulses, expected 1" "ungated copy"
 done
+
+# Skid register without the load condition kept in front, which only a
+# stall of two cycles in test mode can show
+scenarios="alternate test_stalls" plant east_skid_hold qm_east_out.sv \
+  $'    if (skid_load) begin\n      skid_q <= upstream;\n    end' '    skid_q <= upstream;' run_core.sh \
+  "east skid register holds" "east cell mismatch" "FAIL: c352 test_stalls"
+
+# Management registers without the load conditions kept in front, shown
+# by the threshold write and read in test mode
+scenarios="alternate test_stalls" plant mgmt_command_hold qm_mgmt.sv \
+  $'    if (command_load) begin\n      command_q <= read_data;\n    end' '    command_q <= read_data;' run_core.sh \
+  "command_q" "ungated copy" "FAIL: c352 test_stalls"
+scenarios="alternate test_stalls" plant mgmt_gather_hold qm_mgmt.sv \
+  $'    if (gather) begin\n      response_command_q <= command_q;' $'    begin\n      response_command_q <= command_q;' run_core.sh \
+  "response register" "ungated copy" "FAIL: c352 test_stalls"
+
+# Skid FIFO gate closed on a shift without a new word, as in every second
+# cycle of a strict alternation
+scenarios="alternate test_stalls" plant east_fifo_shift qm_east_out.sv \
+  "assign fifo_load = (consume && fifo_count_q != 2'd0) ||" \
+  "assign fifo_load = (consume && fifo_count_q != 2'd0 && word_valid_q) ||" run_core.sh \
+  "u_east_out.u_fifo_gate: 0 pulses, expected 1" "ungated copy" "FAIL: c352 alternate"
 
 if [ "$result" -eq 0 ]; then
   echo "PASS: every planted clock gate fault was caught"

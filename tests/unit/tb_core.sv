@@ -33,6 +33,7 @@ module tb_core;
   logic        sch_rel_ready;
   logic [11:0] sch_rel_slot = '0;
   logic [15:0] scan_out;
+  logic        test_mode = 1'b0;
 
   always #5 clk_core = !clk_core;
   always #6.43 clk_line = !clk_line;
@@ -44,7 +45,7 @@ module tb_core;
     .clk_line        (clk_line),
     .rst_core_n      (rst_core_n),
     .rst_line_n      (rst_line_n),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (16'd0),
     .scan_out        (scan_out),
@@ -291,10 +292,17 @@ module tb_core;
     logic [11:0] slot;
     logic        eof;
     int          count_before;
+    int          waited;
     count_before = responses.size();
     send_mgmt(4'd3, 4'd5, circuit, 13'd0);
-    while (responses.size() == count_before) begin
+    waited = 0;
+    while (responses.size() == count_before && waited < 20000) begin
       @(posedge clk_core);
+      waited++;
+    end
+    if (responses.size() == count_before) begin
+      fail($sformatf("no response to the read of circuit %0d after %0d cycles", circuit, waited));
+      return;
     end
     repeat (40) @(posedge clk_core);
     dequeue(9'd0, empty, slot, eof);
@@ -1033,6 +1041,213 @@ module tb_core;
     release_all();
   endtask
 
+  // East port under strict alternation and under stalls in test mode
+  bit     toggling = 1'b0;
+  bit     alternating = 1'b0;
+  bit     stalling = 1'b0;
+  logic   ready_before = 1'b1;
+  int     low_run = 0;
+  longint window_cycles = 0;
+  longint window_words = 0;
+  longint window_skid_pulses = 0;
+  longint window_fifo_pulses = 0;
+  longint window_shifts = 0;
+  longint window_gaps = 0;
+  longint window_due = 0;
+  longint long_stalls = 0;
+  longint skid_holds = 0;
+
+  wire        east_consume = dut.u_east_out.consume;
+  wire        east_skid_valid = dut.u_east_out.skid_valid_q;
+  wire [1:0]  east_fifo_count = dut.u_east_out.fifo_count_q;
+  wire        east_word_valid = dut.u_east_out.word_valid_q;
+  wire        east_upstream_valid = dut.u_east_out.upstream_valid;
+  wire [45:0] east_upstream = dut.u_east_out.upstream;
+  wire [45:0] east_skid = dut.u_east_out.skid_q;
+
+  always @(posedge dut.u_east_out.skid_clk) if (alternating || stalling) window_skid_pulses++;
+  always @(posedge dut.u_east_out.fifo_clk) if (alternating || stalling) window_fifo_pulses++;
+
+  // Check the alternation and count what the window reached
+  always @(posedge clk_core) begin
+    if (alternating || stalling) begin
+      window_cycles++;
+      if (cm_valid && cm_ready) window_words++;
+      if (east_consume && east_fifo_count != 2'd0 && !east_word_valid) window_shifts++;
+      if (cm_ready && !cm_valid && window_words != 0 && window_words < window_due) window_gaps++;
+    end
+    if (alternating && cm_ready === ready_before) begin
+      fail($sformatf("cm_ready %0d in two cycles running while alternating", cm_ready));
+    end
+
+    // A stall of two cycles or more, in which the skid register must keep its
+    // word while a different one waits upstream
+    low_run = (cm_valid && !cm_ready) ? low_run + 1 : 0;
+    if (stalling && low_run == 2) long_stalls++;
+    if (stalling && test_mode && low_run >= 2 && east_skid_valid && east_upstream_valid
+        && east_upstream !== east_skid) begin
+      skid_holds++;
+    end
+    ready_before = cm_ready;
+  end
+
+  task automatic clear_window(input int cells);
+    window_due = 13 * cells;
+    window_gaps = 0;
+    window_cycles = 0;
+    window_words = 0;
+    window_skid_pulses = 0;
+    window_fifo_pulses = 0;
+    window_shifts = 0;
+  endtask
+
+  // Toggle cm_ready at every falling edge until told to stop
+  task automatic alternate_ready();
+    toggling = 1'b1;
+    fork
+      begin
+        while (toggling) begin
+          @(negedge clk_core);
+          cm_ready_next = !cm_ready_next;
+        end
+        @(negedge clk_core);
+        cm_ready_next = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge clk_core);
+    alternating = 1'b1;
+  endtask
+
+  task automatic stop_alternating();
+    alternating = 1'b0;
+    toggling = 1'b0;
+    repeat (3) @(posedge clk_core);
+  endtask
+
+  // Send cells on four circuits, with a gap in clk_line cycles after each
+  task automatic send_spaced(input int cells, input int first_circuit, input int gap,
+                             input string name);
+    int taken_before;
+    taken_before = cells_east;
+    for (int i = 0; i < cells; i++) begin
+      send_data_cell(9'(first_circuit + i % 4), i % 3 == 2);
+      repeat (gap) @(posedge clk_line);
+      if (i % 10 == 9) begin
+        $display("%s: %0d cells sent, %0d taken at the east port", name, i + 1, cells_east - taken_before);
+      end
+    end
+  endtask
+
+  task automatic drain_circuits(input int first_circuit);
+    for (int c = first_circuit; c < first_circuit + 4; c++) begin
+      drain_circuit(9'(c), 0);
+    end
+    release_all();
+  endtask
+
+  // Wait for every cell to leave the east port, and give up on a cell lost
+  task automatic wait_east_sent(input string name);
+    int waited;
+    waited = 0;
+    while (east_expected.size() != 0 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (east_expected.size() != 0) begin
+      fail($sformatf("%s: %0d cells still expected at the east port after %0d cycles", name,
+                     east_expected.size(), waited));
+      east_expected.delete();
+    end
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  // Judge the words taken in a window and the loads that the window needed
+  task automatic check_window(input string name, input int cells);
+    $display("%s: %0d cycles, %0d words taken, %0d skid pulses, %0d FIFO pulses, %0d FIFO shifts without a new word",
+             name, window_cycles, window_words, window_skid_pulses, window_fifo_pulses, window_shifts);
+    if (window_words != window_due) begin
+      fail($sformatf("%s: %0d words taken in the window, expected %0d", name, window_words, window_due));
+    end
+    if (window_skid_pulses == 0 || window_shifts == 0) begin
+      fail($sformatf("%s: no skid pulse or no FIFO shift without a new word", name));
+    end
+  endtask
+
+  task automatic run_alternate();
+    int cells;
+    cells = 30;
+    $display("alternate: %0d cells back to back, cm_ready 1, 0, 1, 0 from before the first word", cells);
+    clear_window(cells);
+    alternate_ready();
+    send_spaced(cells, 70, 0, "alternate");
+    wait_east_sent("alternate");
+    stop_alternating();
+    check_window("alternate", cells);
+    $display("alternate: no word at the port in %0d cycles with cm_ready high between the first word and the last",
+             window_gaps);
+    if (window_gaps != 0) begin
+      fail("alternate: the port missed a word with cm_ready high while cells were queued");
+    end
+    drain_circuits(70);
+  endtask
+
+  // Test mode from reset: every gate passes every edge, so the registers
+  // hold through the load conditions kept in front of them. Cells are
+  // spaced so that the holding FIFO never queues one, because its
+  // descriptors have no such condition and take new values in test mode.
+  task automatic run_test_stalls();
+    cell_t response;
+    int    cells;
+    cells = 30;
+    $display("test_stalls: test mode, %0d cells with cm_ready low for 2 to 5 cycles at a time", cells);
+    clear_window(cells);
+    sender_done = 1'b0;
+    stalling = 1'b1;
+    fork
+      begin
+        send_spaced(cells, 60, 30, "test_stalls");
+        sender_done = 1'b1;
+      end
+      begin
+        while (!sender_done || (east_expected.size() != 0 && window_cycles < 20000)) begin
+          @(negedge clk_core);
+          cm_ready_next = 1'b0;
+          repeat (2 + $urandom % 4) @(negedge clk_core);
+          cm_ready_next = 1'b1;
+          repeat ($urandom % 3) @(negedge clk_core);
+        end
+      end
+    join
+    wait_east_sent("test_stalls");
+    stalling = 1'b0;
+    $display("test_stalls: %0d stalls of two cycles or more, skid register held against a new upstream word in %0d cycles",
+             long_stalls, skid_holds);
+    check_window("test_stalls", cells);
+    if (skid_holds == 0) begin
+      fail("test_stalls: the skid register never held a word through a stalled cycle");
+    end
+    drain_circuits(60);
+
+    $display("test_stalls: test mode, %0d cells spaced out, cm_ready 1, 0, 1, 0", cells / 2);
+    clear_window(cells / 2);
+    alternate_ready();
+    send_spaced(cells / 2, 64, 30, "test_stalls");
+    wait_east_sent("test_stalls");
+    stop_alternating();
+    check_window("test_stalls", cells / 2);
+    drain_circuits(64);
+
+    $display("test_stalls: test mode, threshold write and read");
+    send_mgmt(4'd1, 4'd2, 9'd61, 13'd11);
+    mgmt_read(9'd61, response);
+    $display("test_stalls: circuit 61 threshold %0d, depth %0d, free %0d", response[3][12:0],
+             response[4][12:0], response[7]);
+    if (response[1][31:28] != 4'd3 || response[3][12:0] != 13'd11 || response[7] != 32'd4096) begin
+      fail("test_stalls: command word, threshold or free count read back in test mode");
+    end
+    release_all();
+  endtask
+
   task automatic run_smoke();
     cell_t response;
     logic  empty;
@@ -1187,6 +1402,7 @@ module tb_core;
     if (!$value$plusargs("scenario=%s", scenario)) begin
       scenario = "smoke";
     end
+    test_mode = scenario == "test_stalls";
 
     $display("setup: reset");
     repeat (10) @(posedge clk_line);
@@ -1214,6 +1430,8 @@ module tb_core;
       "pushout_wait": run_pushout_wait();
       "reset": run_reset();
       "random": run_random();
+      "alternate": run_alternate();
+      "test_stalls": run_test_stalls();
       default: fail({"unknown scenario ", scenario});
     endcase
 

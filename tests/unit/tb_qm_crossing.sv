@@ -102,6 +102,7 @@ module tb_qm_crossing;
   end
 
   // Units under test
+  logic        test_enable = 1'b0;
   logic        cin_valid = 1'b0;
   logic        cin_ready;
   logic        cin_first = 1'b0;
@@ -142,7 +143,7 @@ module tb_qm_crossing;
   qm_cdc_fifo u_cdc_fifo (
     .clk_line        (clk_line),
     .core_rst_line_n (core_rst_line_n),
-    .test_enable     (1'b0),
+    .test_enable     (test_enable),
     .write_enable    (write_enable),
     .write_word      (write_word),
     .write_data      (write_data),
@@ -194,7 +195,8 @@ module tb_qm_crossing;
   // An ungated copy of the buffers, written by the port's write signals
   // and a pointer of its own, must equal the buffers at every clk_line
   // falling edge. Each word gate must pass one pulse exactly in the cycles
-  // whose write names its buffer and word.
+  // whose write names its buffer and word, or in every cycle while the test
+  // enable is high.
   logic [31:0] reference_words [CELLS][WORDS];
   logic [8:0]  reference_circuits [CELLS];
   bit          reference_known [CELLS][WORDS];
@@ -235,10 +237,12 @@ module tb_qm_crossing;
 
   // Sample the write that each gate latches, then write the copy
   always @(posedge clk_line) begin
+    bit write_expected;
     for (int s = 0; s < CELLS; s++) begin
       for (int w = 0; w < WORDS; w++) begin
-        gate_expected[s][w] = write_enable === 1'b1 && reference_pointer == 2'(s) && write_word == 4'(w);
-        if (gate_expected[s][w]) begin
+        write_expected = write_enable === 1'b1 && reference_pointer == 2'(s) && write_word == 4'(w);
+        gate_expected[s][w] = test_enable || write_expected;
+        if (write_expected) begin
           reference_words[s][w] <= write_data;
           reference_known[s][w] <= 1'b1;
           if (w == 0) reference_circuits[s] <= write_circuit;
@@ -739,7 +743,11 @@ module tb_qm_crossing;
     if (!$value$plusargs("init_cycles=%d", init_cycles)) init_cycles = 20;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    $display("run: seed %0d, clk_line offset %0.2f ns", seed, line_offset);
+
+    // Open every word gate, as test mode does, so that only the load
+    // condition in front of each word keeps it
+    test_enable = $test$plusargs("test_enable");
+    $display("run: seed %0d, clk_line offset %0.2f ns, test enable %0d", seed, line_offset, test_enable);
 
     // Power up with both resets, a first word waiting and takes at once
     take_mode = TAKE_NOW;
@@ -865,9 +873,9 @@ module tb_qm_crossing;
     end
 
     if (errors == 0) begin
-      $display("PASS: crossing, seed %0d", seed);
+      $display("PASS: crossing, seed %0d, test enable %0d", seed, test_enable);
     end else begin
-      $display("FAIL: crossing, seed %0d, %0d errors", seed, errors);
+      $display("FAIL: crossing, seed %0d, test enable %0d, %0d errors", seed, test_enable, errors);
     end
     $finish;
   end

@@ -515,6 +515,27 @@ module tb_qm_depth_tree #(
     end
     expect_maximum(0, 0);
 
+    // Ties that move only the index of the partial nodes: at 352 circuits
+    // the level 6 node of 320 to 351, the level 8 node of 256 to 351 and
+    // the root
+    begin
+      int last_node;
+      int middle;
+      last_node = ((CIRCUITS - 1) >> 6) << 6;
+      middle = TREE_LEAVES / 2;
+      $display("test: ties in the last level 6 node (%0d and %0d) and across the halves of the root (%0d and %0d)",
+               last_node, CIRCUITS - 1, middle - 1, middle);
+      enqueue(CIRCUITS - 1, 9);
+      expect_maximum(CIRCUITS - 1, 9);
+      enqueue(last_node, 9);
+      expect_maximum(last_node, 9);
+      enqueue(middle, 9);
+      expect_maximum(middle, 9);
+      enqueue(middle - 1, 9);
+      expect_maximum(middle - 1, 9);
+      drain();
+    end
+
     $display("test: full counters, tie at %0d", LIMIT);
     enqueue(CIRCUITS - 1, LIMIT);
     expect_maximum(CIRCUITS - 1, LIMIT);
