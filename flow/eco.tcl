@@ -41,13 +41,16 @@ foreach scene $::scenes {
 puts "eco: $failing failing endpoints on the routed layout"
 report_limit_violations
 incr failing [limit_violations]
+set short [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $setup_margin]]
+puts "eco: $short endpoints within the setup margin of [format %.2f $setup_margin] ns"
 
-# Repair what still fails and route the changes
-# The repair extracts with the maximum rules alone, so hold at the fast
-# corner is read slightly optimistic there; the hold margin covers that
-# until the layout is extracted again at both corners below.
-if {$failing} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_max] \
+# Repair what still fails or lacks the setup margin, and route the changes
+# The margin is kept for the kit-update ECO, which costs the worst paths
+# about 0.4 ns. The repair extracts with the maximum rules alone, so hold
+# at the fast corner is read slightly optimistic there; the hold margin
+# covers that until the layout is extracted again at both corners below.
+if {$failing || $short} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_max] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt]
   global_connect
