@@ -391,6 +391,12 @@ this table: outline and aspect, macro rows, orientations, gaps and grid,
 halos and blockages, port-0 registers in their strips, pin edges, the grid's
 feed pins, the signal layers and the sixteen scan chains.
 
+Release 1.0 placed the pins in these regions with the pin placer, which
+orders them by the netlist. From release 1.1 on, the floorplan places every
+signal pin from a table of release 1.0's pins (flow/pins_release_1_0.tcl),
+so that a later netlist keeps the block's pin-out, and the floorplan check
+compares the placed pins with the table in layer and box.
+
 Power grid
 ----------
 

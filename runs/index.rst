@@ -168,3 +168,46 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - layout_1_1.rst
+   * - release 1.1, tie cells and setup margin, partial sign-off of
+       both layouts
+     - 7749493
+     - GDS, ECO, partial sign-off
+     - +0.419 / +0.213
+     - 0
+     - +0.102 / +0.086
+     - 
+     - 
+     - 
+     - layout_1_1.rst
+   * - release 1.1, one clean make signoff, SIGNOFF PASS on both (pins
+       moved, not released)
+     - e9e9be0
+     - sign-off
+     - +0.419 / +0.213
+     - 0
+     - +0.102 / +0.086
+     - 
+     - 0
+     - 0.907 / 0.939
+     - release_1_1.rst
+   * - release 1.1 with release 1.0's pins, ECO partial sign-off
+     - 5b107cb
+     - GDS, ECO, partial sign-off
+     - ECO -0.164 (sign-off)
+     - 
+     - +0.101
+     - 
+     - 
+     - 
+     - release_1_1.rst
+   * - release 1.1, routed repair to the setup margin, partial sign-off
+       of the frozen layout; ECO in the flow's report
+     - 5546d82
+     - GDS, ECO
+     - +0.630 / -1.525
+     - 
+     - +0.105
+     - 
+     - 0 (router)
+     - 
+     - release_1_1.rst
