@@ -1,0 +1,219 @@
+Release 1.1: sign-off runs
+==========================
+
+Release 1.1 adds 177 clock gates to release 1.0 (the plan's RTL freeze
+section, Release 1.1) and takes the gated RTL through the same flow, the
+kit-update ECO and both sign-offs. The layout changes that closed the first
+1.1 layout (tie cells, the crossing's register names, and a setup margin
+for the ECO) are in layout_1_1.rst. Release 1.1 is not released: the first
+clean sign-off passed, but its layout had moved the block's pins, and the
+layout with release 1.0's pins misses setup on the ECO.
+
+A clean make signoff at e9e9be0
+-------------------------------
+
+One ``make signoff`` from a clean checkout of e9e9be0, with build/ empty
+(8 jobs, 8 layout threads), started at 20:56:48 and ended at 23:14:13 UTC
+(2 h 17 min, beside other work on the machine) with exit status 0. Every
+project script passed (floorplan check, outline, scan shift through the 16
+chains, four-state check, SRAM paths on both layouts, the ECO's own checks
+and the hand-off view check with its three planted views), and both
+configurations gave SIGNOFF PASS in whole recorded runs:
+
+::
+
+    signoff run signoff/dharana_qm.toml -j 8 --record
+    PASS  drc          3 of 3 items passed, 2617 s
+    PASS  goals        13 of 13 items passed, 0 s
+    figures: ... synth_cells=65663 ... power_mw=163.17 ... setup_slack_ns=0.41914 hold_slack_ns=0.10222 ... logic_power_mw=36.195
+    SIGNOFF PASS dharana_qm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    signoff run signoff/dharana_qm_eco.toml -j 8 --record
+    PASS  frozen       7 of 7 items passed, 849 s
+    PASS  drc          3 of 3 items passed, 3103 s
+    PASS  goals        13 of 13 items passed, 0 s
+    figures: ... power_mw=164.53 ... setup_slack_ns=0.21314 hold_slack_ns=0.086346 ... logic_power_mw=37.557
+    SIGNOFF PASS dharana_qm-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+    compare: the views' SDC times every port as the project's SDC does, within 1.3 ps, as their mean arrivals allow
+
+The hand-off LEF of that run was then compared with release 1.0's (the
+clean run at 857c40e), with antenna values and obstructions left out. The
+outline is the same, but 117 of the 170 signal pins lie elsewhere on their
+edges (``cin_circuit[0]`` at y 1256.83 um against 497.95 um in 1.0). The
+floorplan had placed the pins with the pin placer, within the same edge
+regions, and the placer follows the netlist. No check compared the pins
+with release 1.0's, so the run passed. Its layout does not hold release
+1.0's pins, a target of this release, and it is not released. Its power
+and slack figures are kept below as the measure of the gating.
+
+Release 1.0's pins
+------------------
+
+Commit 5b107cb places the pins from a table of release 1.0's floorplan
+(flow/pins_release_1_0.tcl, written by flow/pin_table.py from the DEF of
+the clean run at 857c40e), and ``make check-floorplan`` now compares the
+placed pins with the table in layer and box. The check passes on release
+1.0's layout and on the new floorplan, and fails on the layout of
+e9e9be0 (117 of 170 pins differ).
+
+With the pins held, the frozen layout ends with +0.180 ns of setup in the
+flow's report (+0.371 ns before), and the kit-update ECO on it with
+-0.484 ns on 86 endpoints. The sign-off's slack check on that ECO (a
+partial run) fails:
+
+::
+
+    FAIL  slack        44 of 45 items passed, 253 s
+            fail setup/func/ss_100C_1v60: -0.16356 ns (at least 0), u_depth.g_group[4].g_present.pushout_offset_q[1]$_DFF_P_/Q to u_depth.g_group[4].g_present.g_counter[6].g_present.depth_q[12]$_DFF_PP0_/D; 2 of 24803 endpoints miss, by 0.2068 ns in all
+
+The worst path runs from an ungated register of a depth group into one of
+its gated depth counters: the launching register's clock arrives at
+3.25 ns and the capturing one's at 2.83 ns, so the path loses 0.42 ns to
+skew, on top of a 0.68 ns setup time. The flow's own report puts the
+comparison tree's gate enables next (-0.39 ns). An ECO whose repair may
+also buffer, in place of sizing alone, ended worse (-0.568 ns in the
+flow's report), and was not kept.
+
+A clean ``make signoff`` of 5b107cb was started at 22:55:07 UTC. Its frozen
+layout is the one above, with release 1.0's pins (the pin check passed in
+its floorplan check). Its whole sign-off of the frozen layout passed:
+
+::
+
+    signoff run signoff/dharana_qm.toml -j 8 --record
+    PASS  drc          3 of 3 items passed, 2509 s
+    PASS  goals        13 of 13 items passed, 0 s
+    SIGNOFF PASS dharana_qm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.504 ns, hold +0.105 ns, clock skew 0.373 ns, port skew
+0.212 ns, logic power 38.36 mW (clock 16.11, sequential 12.70,
+combinational 9.55 mW) and workload power 165.34 mW. Its ECO stage would
+have used the frozen exceptions of e9e9be0, which name the cells that the
+ECO of the other layout changed, and its ECO misses setup as above, so the
+run was stopped by hand at 23:55 UTC in the ECO stage; it has no exit
+status.
+
+Routed repair to the margin
+---------------------------
+
+The frozen flow's routed stage repaired only failing endpoints, so the
+setup margin of the earlier stages was not carried to the extracted layout.
+Commit 5546d82 lets it repair the 211 endpoints within 0.5 ns as well
+(``repair_routed_timing -setup_margin``). On the layout with release 1.0's
+pins this took the flow's setup from +0.180 to +0.392 ns in two rounds,
+with no router violation, and a partial sign-off (slack, electrical and
+clocks) passed with setup +0.630 ns, hold +0.105 ns, clock skew 0.374 ns
+and port skew 0.214 ns. ``make check-flow`` and the equivalence proof pass
+on it.
+
+The kit-update ECO on that layout starts better (-0.224 ns after the cell
+swaps, against -0.524 ns) but its repair rounds make it worse: the limit
+repair of round 1 (55 cells sized and 30 buffers added for the slew limit
+on the updated kit) and the next rounds put a chain of seven slew buffers
+on a gate-enable path of the comparison tree, and the ECO ends at
+-1.525 ns on 18 endpoints. Sizing alone cannot take the buffers out, and a
+repair sequence with buffer removal and pin swaps ended the same
+(-1.540 ns). The ECO's rounds keep their changes even when setup gets
+worse. That is where release 1.1 stands: the ECO's repair has to keep the
+limit repair off critical nets, or undo a round that loses setup, before
+the clean ``make signoff`` and ``make release`` of release 1.1.
+
+Before and after
+----------------
+
+Release 1.0's figures come from the clean ``make signoff`` at 857c40e
+(release.rst), release 1.1's from the clean run at e9e9be0 above, whose
+pins differ from 1.0's. Power is the sign-off's, for the workload at the
+typical corner. Slacks are at ss for setup and at ff for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 frozen
+     - 1.1 frozen
+     - 1.0 ECO
+     - 1.1 ECO
+   * - clock power
+     - 20.32 mW
+     - 15.35 mW
+     - 21.10 mW
+     - 16.00 mW
+   * - sequential power
+     - 28.78 mW
+     - 12.68 mW
+     - 28.81 mW
+     - 12.71 mW
+   * - combinational power
+     - 8.16 mW
+     - 8.16 mW
+     - 8.81 mW
+     - 8.85 mW
+   * - logic power (goal at most 45.8 / 47.0 mW)
+     - 57.26 mW
+     - 36.20 mW (63%)
+     - 58.72 mW
+     - 37.56 mW (64%)
+   * - workload power (goal below 1.0's)
+     - 184.24 mW
+     - 163.17 mW
+     - 185.70 mW
+     - 164.53 mW
+   * - setup, func / shift
+     - +0.480 / +1.969 ns
+     - +0.419 / +2.648 ns
+     - +0.296 / +1.653 ns
+     - +0.213 / +2.414 ns
+   * - hold, func / shift
+     - +0.096 / +0.104 ns
+     - +0.102 / +0.102 ns
+     - +0.099 / +0.104 ns
+     - +0.086 / +0.086 ns
+   * - ``clk_core`` mean arrival at ss, skew, port skew
+     - 3.10, 0.265, 0.140 ns
+     - 2.92, 0.346, 0.153 ns
+     - 3.21, 0.284, 0.146 ns
+     - 3.04, 0.353, 0.168 ns
+   * - clock slew at typical
+     - 101 ps
+     - 106 ps
+     - 111 ps
+     - 115 ps
+   * - static IR drop
+     - 1.02%
+     - 0.99%
+     - 1.02%
+     - 0.99%
+   * - synthesized cells, routed utilization
+     - 60,922, 58.5%
+     - 65,663, 59.2%
+     - 60,922, 58.9%
+     - 65,663, 59.6%
+   * - worst SRAM read and write setup at ss (project script)
+     - +0.691 / +1.456 ns
+     - +0.402 / +2.191 ns
+     - +0.584 / +1.196 ns
+     - +0.330 / +1.732 ns
+
+Logic power falls by 37% on the frozen layout, nearly all of it in the
+registers' clock pins (sequential power 28.78 to 12.68 mW) and in the
+clock tree below the gates (20.32 to 15.35 mW). Combinational power is
+unchanged: the comparison tree still evaluates in every cycle, and only
+its stage registers load on a change. Bench rates (13 and 13 cycles per
+cell, 2 cycles per slot), enqueue latency (8), coverage (97.66% of lines,
+97.16% of branches) and mutants (every functional mutant caught, 90% of
+the control mutants) are no lower than 1.0's (97.6%, 97.1%, 29 of 30 and
+18 of 20).
+
+The cost is in timing. Clock skew rises from 0.265 to 0.346 ns, because
+the tree builder balances the gated branches coarsely, and the worst
+setup paths are now the comparison tree's gate enables, whose clock pins
+lie about 0.9 ns ahead of the registers, and depth counters whose gated
+clocks arrive early. The ECO keeps less setup slack than in 1.0, and with
+release 1.0's pins it misses.
+
+.. image:: dharana_qm_routed_release_1_1.png
+   :width: 720
+
+The frozen layout of 5546d82, with release 1.0's pins and outline.
