@@ -193,7 +193,7 @@ Each run has a record of its own in this folder.
    * - release 1.1 with release 1.0's pins, ECO partial sign-off
      - 5b107cb
      - GDS, ECO, partial sign-off
-     - ECO -0.164 (sign-off)
+     - +0.504 / -0.164
      - 
      - +0.101
      - 
