@@ -243,10 +243,13 @@ set clock_sized 0
 
 # Check slew against the limit less the spread to sign-off
 # Sign-off's extraction read up to 7% more slew than this one on 37 pins
-# that met the limit here, so the repair counts and mends slew against the
-# SDC's limit less 7%, and the limit is set back for the reports.
+# of release 1.0 that met the limit here, so the repair mends slew against
+# the SDC's limit less a margin, and the limit is set back for the reports.
+# On release 1.1 a 7% margin made 209 nets to mend, and the buffers that
+# mended them strung a chain of seven on a gate-enable path (-1.5 ns);
+# with 3% the repair mended 95 and the sign-off's electrical check passed.
 set slew_limit [sta::max_slew_check_limit]
-set repair_slew_limit [expr {0.93 * $slew_limit}]
+set repair_slew_limit [expr {0.97 * $slew_limit}]
 puts [format "eco_kit: slew repaired to %.3f ns against a limit of %.3f ns" $repair_slew_limit $slew_limit]
 foreach mode {func shift flow} {
   set_mode $mode
