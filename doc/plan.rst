@@ -770,12 +770,16 @@ enable high), and the core test the ``qm_mgmt`` and ``qm_east_out`` gates.
 ``make unit-planted`` plants each enable stuck at 1 and stuck at 0 in a
 copy of the RTL and expects the test to fail on that gate's pulse count,
 and for a stuck-at-0 enable also on its ungated copy. A stuck-at-1
-enable changes only power and is caught by the pulse count alone. The unit
-tests, the planted faults, the testbench (13 runs), the model checks and
-the four-state check pass on release 1.1, and the synthesized netlist
-proves equal to the RTL. The layout reaches GDS with setup and hold met
-in the flow's own reports, and the routed netlist proves equal to the RTL
-(runs/layout_1_1.rst). The sign-off of release 1.1 was not run.
+enable changes only power and is caught by the pulse count alone. The
+design review's cases for release 1.1 added core runs with the test enable
+high and the east port stalled for several cycles (``test_stalls``) and
+with ``cm_ready`` strictly alternating (``alternate``), a crossing run with
+the test enable high, and the tree test at 352 circuits, each with planted
+faults of its own in ``make unit-planted`` (29 in all). The unit tests, the
+planted faults, the testbench (13 runs), the model checks and the
+four-state check pass on release 1.1, and the synthesized netlist proves
+equal to the RTL. Its layouts and sign-off runs are in runs/layout_1_1.rst
+and runs/release_1_1.rst.
 
 Verification
 ------------
