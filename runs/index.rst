@@ -211,3 +211,14 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - release_1_1.rst
+   * - release 1.1, ECO slew mended to the limit less 3%, whole
+       sign-off of the ECO on a development build, SIGNOFF PASS
+     - 54ecd8a
+     - ECO, sign-off
+     - +0.141 (ECO)
+     - 
+     - +0.104
+     - 
+     - 0 (router)
+     - 
+     - release_1_1.rst

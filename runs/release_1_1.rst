@@ -6,8 +6,9 @@ section, Release 1.1) and takes the gated RTL through the same flow, the
 kit-update ECO and both sign-offs. The layout changes that closed the first
 1.1 layout (tie cells, the crossing's register names, and a setup margin
 for the ECO) are in layout_1_1.rst. Release 1.1 is not released: the first
-clean sign-off passed, but its layout had moved the block's pins, and the
-layout with release 1.0's pins misses setup on the ECO.
+clean sign-off passed, but its layout had moved the block's pins. The
+layout with release 1.0's pins needed two more flow changes before its ECO
+met setup, and no clean sign-off of the result has been run.
 
 A clean make signoff at e9e9be0
 -------------------------------
@@ -115,9 +116,50 @@ on a gate-enable path of the comparison tree, and the ECO ends at
 -1.525 ns on 18 endpoints. Sizing alone cannot take the buffers out, and a
 repair sequence with buffer removal and pin swaps ended the same
 (-1.540 ns). The ECO's rounds keep their changes even when setup gets
-worse. That is where release 1.1 stands: the ECO's repair has to keep the
-limit repair off critical nets, or undo a round that loses setup, before
-the clean ``make signoff`` and ``make release`` of release 1.1.
+worse.
+
+The ECO's slew margin
+---------------------
+
+The ECO mends slew against the limit less a margin, because the sign-off's
+extraction had read up to 7% more slew than the ECO's on release 1.0. With
+7% the updated kit gave 209 nets to mend on this layout, and the buffers
+strung on them caused the chain above. Commit 372883a mends against the
+limit less 3%: 95 nets, two rounds, and the ECO ends at -0.246 ns on 11
+endpoints in the flow's report, with no buffer chain. The sign-off reads
+it better than the flow, as on the earlier layouts:
+
+::
+
+    signoff run signoff/dharana_qm_eco.toml --only slack,electrical -j 4
+    PASS  electrical   19 of 19 items passed, 266 s
+    PASS  slack        45 of 45 items passed, 267 s
+    figures: period_ns=10 setup_slack_ns=0.14145 hold_slack_ns=0.10368
+
+The ECO configuration's frozen exceptions were regenerated from this ECO
+(54ecd8a). A whole sign-off of that ECO, on the development build of
+54ecd8a (not a clean checkout; ``make signoff-eco``, with its ECO checks
+and SRAM paths), then passed:
+
+::
+
+    signoff run signoff/dharana_qm_eco.toml -j 8 --record
+    PASS  frozen       7 of 7 items passed, 870 s
+    PASS  drc          3 of 3 items passed, 2752 s
+    PASS  goals        13 of 13 items passed, 0 s
+            note: cells_added = 15, with no bound
+            note: cells_moved = 11827, with no bound
+    figures: ... power_mw=166.85 ... setup_slack_ns=0.14145 hold_slack_ns=0.10368 ...
+    SIGNOFF PASS dharana_qm-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its logic power is 39.87 mW (clock 16.78, sequential 12.72, combinational
+10.36 mW) against the goal of 47.0 mW, clock skew 0.357 ns, port skew
+0.175 ns and static drop 1.00%. The figures it recorded were not kept in
+runs/signoff.csv, which holds release 1.0's until a clean run of 1.1.
+
+Release 1.1 therefore stands at 54ecd8a with both layouts meeting timing
+and limits in partial sign-off runs, and it still needs one clean ``make
+signoff`` of that commit and ``make release``.
 
 Before and after
 ----------------
