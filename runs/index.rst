@@ -222,3 +222,14 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - release_1_1.rst
+   * - release 1.1, one clean make signoff, SIGNOFF PASS on both with
+       release 1.0's pins
+     - d7e43be
+     - sign-off
+     - +0.630 / +0.141
+     - 0
+     - +0.105 / +0.104
+     - 
+     - 0
+     - 0.914 / 0.949
+     - release_1_1.rst

@@ -5,10 +5,10 @@ Release 1.1 adds 177 clock gates to release 1.0 (the plan's RTL freeze
 section, Release 1.1) and takes the gated RTL through the same flow, the
 kit-update ECO and both sign-offs. The layout changes that closed the first
 1.1 layout (tie cells, the crossing's register names, and a setup margin
-for the ECO) are in layout_1_1.rst. Release 1.1 is not released: the first
-clean sign-off passed, but its layout had moved the block's pins. The
-layout with release 1.0's pins needed two more flow changes before its ECO
-met setup, and no clean sign-off of the result has been run.
+for the ECO) are in layout_1_1.rst. The first clean sign-off passed, but
+its layout had moved the block's pins; the layout with release 1.0's pins
+needed two more flow changes before its ECO met setup. The clean ``make
+signoff`` at d7e43be, at the end of this record, signs off release 1.1.
 
 A clean make signoff at e9e9be0
 -------------------------------
@@ -157,17 +157,71 @@ Its logic power is 39.87 mW (clock 16.78, sequential 12.72, combinational
 0.175 ns and static drop 1.00%. The figures it recorded were not kept in
 runs/signoff.csv, which holds release 1.0's until a clean run of 1.1.
 
-Release 1.1 therefore stands at 54ecd8a with both layouts meeting timing
-and limits in partial sign-off runs, and it still needs one clean ``make
-signoff`` of that commit and ``make release``.
+Release 1.1 then stood at 54ecd8a with both layouts meeting timing and
+limits in partial sign-off runs; the commits after it, to d7e43be, change
+only documents.
+
+A clean make signoff at d7e43be
+-------------------------------
+
+One ``make signoff`` from a clean checkout of d7e43be, with build/ empty
+(8 jobs, 8 layout threads), started at 01:39:12 and ended at 03:46:25 UTC
+(2 h 07 min) with exit status 0. The frozen layout reached GDS at 01:51,
+its whole sign-off ended at 02:34, the ECO reached GDS at 02:36, its whole
+sign-off ended at 03:23, and the hand-off check ran last. The routed DEF of
+the frozen layout equals byte for byte that of the development build on
+which the ECO's whole sign-off had passed. Every project script passed:
+the floorplan check (all 170 pins equal release 1.0's table in layer and
+box), outline, scan shift through the 16 chains, the four-state check,
+SRAM paths on both layouts, the ECO's own checks (no banned cell among
+91,274 instances, equivalence with the RTL, the planted cases) and the
+hand-off view check with its three planted views.
+
+::
+
+    signoff run signoff/dharana_qm.toml -j 8 --record
+    PASS  slack        45 of 45 items passed, 305 s
+    PASS  drc          3 of 3 items passed, 2357 s
+    PASS  goals        13 of 13 items passed, 0 s
+    figures: ... synth_cells=65663 ... power_mw=165.37 period_ns=10 setup_slack_ns=0.62993 hold_slack_ns=0.10454 ... logic_power_mw=38.388 power_below_release_1_0_mw=165.37
+    SIGNOFF PASS dharana_qm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    signoff run signoff/dharana_qm_eco.toml -j 8 --record
+    PASS  slack        45 of 45 items passed, 354 s
+    PASS  frozen       7 of 7 items passed, 817 s
+    PASS  drc          3 of 3 items passed, 2795 s
+    PASS  goals        13 of 13 items passed, 0 s
+            note: cells_added = 15, with no bound
+            note: cells_moved = 11827, with no bound
+    SIGNOFF PASS dharana_qm-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+    compare: the views' SDC times every port as the project's SDC does, within 0.7 ps, as their mean arrivals allow
+    compare: the views' SDC times every port as the project's SDC does, within 0.8 ps, as their mean arrivals allow
+    planted_views: late: the view check fails as expected:
+    planted_views: budgets: the view check fails as expected:
+    planted_views: header: the view check fails as expected:
+
+The figures that the two runs recorded are in runs/signoff.csv (22 for each
+configuration, the two power goals among them). The ECO replaced 6,015
+banned instances of the frozen layout. Its flow report ends with 11
+endpoints short of setup (worst -0.246 ns, the comparison tree's gate
+enables), which the sign-off, with its own extraction, reads as met
+(+0.141 ns).
+
+The hand-off abstracts of both layouts (build/flow/handoff/eco and frozen)
+were then compared with release 1.0's, from the clean run at 857c40e, with
+antenna values and obstructions left out: both are equal line for line
+(the same outline, 3,740 x 1,870 um, and the same 172 pins in layer and
+box, supplies included).
 
 Before and after
 ----------------
 
 Release 1.0's figures come from the clean ``make signoff`` at 857c40e
-(release.rst), release 1.1's from the clean run at e9e9be0 above, whose
-pins differ from 1.0's. Power is the sign-off's, for the workload at the
-typical corner. Slacks are at ss for setup and at ff for hold.
+(release.rst), release 1.1's from the clean run at d7e43be above. Power is
+the sign-off's, for the workload at the typical corner. Slacks are at ss
+for setup and at ff for hold; hold in func mode is the sign-off's recorded
+figure, which takes in the removal check of the reset synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -179,83 +233,95 @@ typical corner. Slacks are at ss for setup and at ff for hold.
      - 1.1 ECO
    * - clock power
      - 20.32 mW
-     - 15.35 mW
+     - 16.14 mW
      - 21.10 mW
-     - 16.00 mW
+     - 16.78 mW
    * - sequential power
      - 28.78 mW
-     - 12.68 mW
+     - 12.70 mW
      - 28.81 mW
-     - 12.71 mW
+     - 12.72 mW
    * - combinational power
      - 8.16 mW
-     - 8.16 mW
+     - 9.55 mW
      - 8.81 mW
-     - 8.85 mW
+     - 10.36 mW
    * - logic power (goal at most 45.8 / 47.0 mW)
      - 57.26 mW
-     - 36.20 mW (63%)
+     - 38.39 mW (67%)
      - 58.72 mW
-     - 37.56 mW (64%)
+     - 39.87 mW (68%)
    * - workload power (goal below 1.0's)
      - 184.24 mW
-     - 163.17 mW
+     - 165.37 mW
      - 185.70 mW
-     - 164.53 mW
+     - 166.85 mW
    * - setup, func / shift
      - +0.480 / +1.969 ns
-     - +0.419 / +2.648 ns
+     - +0.630 / +3.602 ns
      - +0.296 / +1.653 ns
-     - +0.213 / +2.414 ns
+     - +0.141 / +3.528 ns
    * - hold, func / shift
      - +0.096 / +0.104 ns
-     - +0.102 / +0.102 ns
+     - +0.105 / +0.107 ns
      - +0.099 / +0.104 ns
-     - +0.086 / +0.086 ns
+     - +0.104 / +0.104 ns
    * - ``clk_core`` mean arrival at ss, skew, port skew
      - 3.10, 0.265, 0.140 ns
-     - 2.92, 0.346, 0.153 ns
+     - 2.91, 0.374, 0.213 ns
      - 3.21, 0.284, 0.146 ns
-     - 3.04, 0.353, 0.168 ns
+     - 3.01, 0.357, 0.175 ns
    * - clock slew at typical
      - 101 ps
-     - 106 ps
+     - 107 ps
      - 111 ps
-     - 115 ps
+     - 112 ps
    * - static IR drop
      - 1.02%
-     - 0.99%
+     - 1.00%
      - 1.02%
-     - 0.99%
+     - 1.00%
    * - synthesized cells, routed utilization
      - 60,922, 58.5%
-     - 65,663, 59.2%
+     - 65,663, 59.3%
      - 60,922, 58.9%
-     - 65,663, 59.6%
+     - 65,663, 59.8%
    * - worst SRAM read and write setup at ss (project script)
      - +0.691 / +1.456 ns
-     - +0.402 / +2.191 ns
+     - +0.567 / +1.930 ns
      - +0.584 / +1.196 ns
-     - +0.330 / +1.732 ns
+     - +0.123 / +1.673 ns
 
-Logic power falls by 37% on the frozen layout, nearly all of it in the
-registers' clock pins (sequential power 28.78 to 12.68 mW) and in the
-clock tree below the gates (20.32 to 15.35 mW). Combinational power is
-unchanged: the comparison tree still evaluates in every cycle, and only
-its stage registers load on a change. Bench rates (13 and 13 cycles per
-cell, 2 cycles per slot), enqueue latency (8), coverage (97.66% of lines,
-97.16% of branches) and mutants (every functional mutant caught, 90% of
-the control mutants) are no lower than 1.0's (97.6%, 97.1%, 29 of 30 and
-18 of 20).
+Logic power falls by a third on both layouts, nearly all of it in the
+registers' clock pins (sequential power 28.78 to 12.70 mW) and in the
+clock tree below the gates (20.32 to 16.14 mW). Combinational power rises
+by 1.4 to 1.6 mW: the comparison tree still evaluates in every cycle (only
+its stage registers load on a change), the gates add their enable logic,
+and the routed repair to the setup margin adds cells. Against the run at
+e9e9be0, whose pins had moved, release 1.0's pins and the repair to the
+margin cost 2.2 mW of logic power on the frozen layout (36.20 to 38.39 mW)
+and 2.3 mW on the ECO (37.56 to 39.87 mW). Bench rates (13 and 13 cycles
+per cell, 2 cycles per slot), enqueue latency (8), coverage (97.66% of
+lines, 97.16% of branches) and mutants (30 of 30, and 18 of 20 control
+mutants, whose two survivors are the equivalent ones of mutants.rst) are no
+lower than 1.0's (97.6%, 97.1%, 29 of 30 and 18 of 20).
 
-The cost is in timing. Clock skew rises from 0.265 to 0.346 ns, because
-the tree builder balances the gated branches coarsely, and the worst
-setup paths are now the comparison tree's gate enables, whose clock pins
-lie about 0.9 ns ahead of the registers, and depth counters whose gated
-clocks arrive early. The ECO keeps less setup slack than in 1.0, and with
-release 1.0's pins it misses.
+The cost is in timing. Clock skew rises from 0.265 to 0.374 ns, because
+the tree builder balances the gated branches coarsely, and the worst setup
+paths are now the comparison tree's gate enables, whose clock pins lie
+about 0.9 ns ahead of the registers, and depth counters whose gated clocks
+arrive early. The frozen layout keeps more setup slack than release 1.0's
+(+0.630 against +0.480 ns), since the routed stage repairs to the margin,
+but the ECO keeps less (+0.141 against +0.296 ns), and the worst SRAM read
+on the ECO (+0.123 ns in the project's script, with the flow's extraction)
+has less margin than in 1.0.
 
 .. image:: dharana_qm_routed_release_1_1.png
    :width: 720
 
-The frozen layout of 5546d82, with release 1.0's pins and outline.
+The routed frozen layout of the clean run at d7e43be, with release 1.0's
+pins and outline, and below it the ECO layout of the same run (make
+routed-picture draws them with flow/picture.tcl, from each routed DEF).
+
+.. image:: dharana_qm_eco_routed_release_1_1.png
+   :width: 720
