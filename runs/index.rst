@@ -222,10 +222,10 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - release_1_1.rst
-   * - release 1.1, one clean make signoff, SIGNOFF PASS on both with
-       release 1.0's pins
+   * - release 1.1, one clean make signoff and make release, SIGNOFF
+       PASS on both with release 1.0's pins
      - d7e43be
-     - sign-off
+     - sign-off, release
      - +0.630 / +0.141
      - 0
      - +0.105 / +0.104

@@ -8,7 +8,8 @@ kit-update ECO and both sign-offs. The layout changes that closed the first
 for the ECO) are in layout_1_1.rst. The first clean sign-off passed, but
 its layout had moved the block's pins; the layout with release 1.0's pins
 needed two more flow changes before its ECO met setup. The clean ``make
-signoff`` at d7e43be, at the end of this record, signs off release 1.1.
+signoff`` at d7e43be and ``make release`` after it, at the end of this
+record, sign off and release 1.1.
 
 A clean make signoff at e9e9be0
 -------------------------------
@@ -213,6 +214,29 @@ were then compared with release 1.0's, from the clean run at 857c40e, with
 antenna values and obstructions left out: both are equal line for line
 (the same outline, 3,740 x 1,870 um, and the same 172 pins in layer and
 box, supplies included).
+
+Release bars
+------------
+
+``make release`` then ran in the same clone, on the same build, from
+03:46:47 to 05:05:00 UTC (1 h 18 min), with exit status 0. It compares the
+figures with runs/signoff.csv as the clean run recorded them:
+
+::
+
+    signoff run signoff/dharana_qm.toml --release -j 8 --out build/signoff/release
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dharana_qm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/dharana_qm_eco.toml --release -j 8 --out build/signoff/release-eco
+    PASS  frozen       7 of 7 items passed, 720 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dharana_qm-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.1 is therefore signed off and released from d7e43be, with the
+figures of runs/signoff.csv.
 
 Before and after
 ----------------
