@@ -760,7 +760,9 @@ cell.
 
 That is about 14.7 mW, which brings the logic power to about 42.6 mW,
 before the smaller load on the ungated clock tree is counted. Only a
-sign-off of the layout at the typical corner measures it.
+sign-off of the layout at the typical corner measures it: the clean
+sign-off of release 1.1 at d7e43be gives 38.39 mW on the frozen layout and
+39.87 mW on the ECO (runs/release_1_1.rst).
 
 Each gate has a unit test that compares its registers on every cycle with
 an ungated copy loaded on every edge, and counts the pulses of its gated
