@@ -509,3 +509,200 @@ two timing cases rest on the sign-off's slack check.
        The record lists the reduced margin as open.
      - the sign-off's slack check, partial runs at 7749493 in the record
        of the first 1.1 layout in runs/
+
+Release 1.2
+-----------
+
+Release 1.2's read and clear (the interface specification, Management) was
+reviewed against the requirements, the specification and the plan before
+its patch was written, by working the cases below cycle by cycle through
+release 1.1's management unit and admission and the change as described. A
+unit simulation of a patched copy of the management unit was run for the
+review and is not kept. The testbench, the reference model, synthesis and
+the layout were not run for the review. The faults of the text (R1.2-4,
+R1.2-7, R1.2-8 and R1.2-9) were fixed in the specification, and R1.2-10 in
+the base layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.2-1
+     - A read and clear is consumed at phase 4 of cell time n, and push-out
+       claims a slot at phase 9, so ``pushout`` is 1 in phase 10, the
+       sample cycle. With ``pushed_out_q`` at P, the edge that ends phase
+       10 loads P into word 6, the gate passes on ``pushout | clear`` and
+       the register takes 1. The next claim, two cycles later, makes it 2.
+       ``drop`` can never be 1 in phase 10, because it is registered from
+       the decision at phase 4 and is high only in phase 5, and in cell
+       time n the decided cell is the management cell itself. A drop in
+       the sample cycle, alone or with a push-out, therefore cannot be made
+       at the ports.
+     - none
+     - No change needed. Words 5 and 6 hold every event up to phase 9,
+       and an event in phase 10 leaves the register at 1. Note that the
+       drop case and the case of both events at once exist only in a unit
+       test that drives ``drop`` at phase 10.
+     - read-and-clear bench, sample-cycle case (a push-out claim at each
+       phase 8 to 11 of the read and clear's cell time); management unit
+       test driving ``drop``, ``pushout`` and both at phase 10, in
+       functional and test mode
+   * - R1.2-2
+     - Two reads and clears 13 cycles apart. The first is gathered at
+       phase 10 of cell time n, so ``response_pending`` is 1 at phase 0
+       of n+1 and n+1 decides the response, not the holding FIFO. The
+       response starts east at phase 4 of n+1 and its word 12 is issued at
+       phase 4 of n+2 at the earliest, when ``reader_idle`` lets the next
+       command be consumed. Commands that return a response are therefore
+       at least 26 cycles apart. A read (3) consumed at n+2 returns the
+       events from phase 10 of n onwards, the sample-cycle event included.
+     - none
+     - No change needed. The 13-cycle case cannot occur, and the clear
+       fires once per consumed command because ``busy_q`` falls at the
+       edge that ends phase 10.
+     - read-and-clear bench, back-to-back case (reads and clears and
+       reads at the closest spacing, the sum of words 6 and the register
+       held to the count of push-out slots)
+   * - R1.2-3
+     - A read is gathered at phase 10 of n and a read and clear is at the
+       head of the holding FIFO. Phase 0 of n+1 takes the response, and
+       ``mgmt_consume`` needs ``cell_mgmt_q``, which is 0 for a response.
+       If the response waits for a slot or ``reader_idle`` is low, the read
+       and clear is decided again in each later cell time, and ``busy_q``
+       stays 0, so no clear can fire before it is consumed.
+     - none
+     - No change needed. The clear decode includes ``busy_q``, which only
+       a consume sets.
+     - read-and-clear bench, waiting case (response held by a full free
+       list and by ``cm_ready`` low for several cell times)
+   * - R1.2-4
+     - ``rst_core_n`` falls in each phase from 5 of n to 4 of n+1. Up to
+       the edge that ends phase 10 the reset clears ``busy_q``, so no
+       response and no sample follow, as the text says. A reset in phase
+       11 or 12 of n or phases 0 to 4 of n+1 comes after the clear and
+       ends the pending response, whose words 5 and 6 are lost. The text
+       does not cover that interval, and its "without a clear" cannot be
+       seen, because every core reset sets both registers to 0.
+     - low
+     - The text should say that a core reset before the response is
+       admitted ends a read and clear without a response, and that the
+       registers restart from 0 as after any core reset. No RTL change.
+     - read-and-clear bench, reset case (``rst_core_n`` at minimum length
+       in each of phases 5 to 12 and 0 to 4, then a read at the first
+       command after reset expecting 0 and 0)
+   * - R1.2-5
+     - No event in the sample cycle: the gate's enable is ``clear``, the
+       gate passes one pulse and the register loads 0. With
+       ``test_enable`` 1 every gate passes every edge, and the register
+       holds because ``clear`` and the event are both in front of it. If
+       a gate's enable kept the event alone, the register would keep P
+       after returning P, so P would be counted twice, but only with
+       ``test_enable`` 0. In test mode the open gate hides the fault.
+     - none
+     - No change needed in the change as described. The read-and-clear
+       tests must run with ``test_enable`` 0 as well as 1. The gate check
+       of the core test (expected pulses of the two counter gates and of
+       the gather gate, and the ungated copies) must take ``clear`` and
+       opcode 4 in the same patch, or it will report the correct change
+       as failing.
+     - read-and-clear bench in functional and test mode; core test gate
+       check with the patched expectations
+   * - R1.2-6
+     - The enables of ``u_dropped_gate`` and ``u_pushed_out_gate`` now
+       include ``clear``, decoded from ``busy_q``, ``phase`` and
+       ``command_q`` through the ECO's new cells and wires, while
+       ``u_gather_gate`` keeps its own path. If one counter gate's enable
+       misses its setup at the edge that ends phase 10 while the gather
+       gate makes it, the sample is taken and the register is not
+       cleared, and the count is returned twice.
+     - none
+     - No change needed while the gate setup checks hold. Branch the two
+       gate enables off ``clear`` ahead of the buffer tree for the 64
+       register inputs. The decode can reuse the gather net with one
+       two-input gate, since a clear is a gather whose ``command_q[30]``
+       is 1.
+     - the sign-off's setup check of the ECO layout at both gate enables
+       and the 64 register inputs, in functional and test mode
+   * - R1.2-7
+     - The response of a read and clear is discarded. Circuit 0's
+       threshold is 0, or its depth has reached the threshold, or circuit
+       0 is under push-out. Seven drops are counted, the read and clear
+       samples 7 into word 5 and clears the register, and its response is
+       decided at phase 4 of the next cell time and discarded. ``drop`` at phase 5 sets the register to 1. A later read
+       shows 1 and the 7 are gone, while the text says no event is lost.
+       A response that push-out removes after admission loses its counts
+       the same way.
+     - medium
+     - The counting of the discarded response agrees with the text. The
+       text must say that the counts of a read and clear whose response is
+       discarded or pushed out are lost, that the loss shows as a missing
+       tag and one more dropped cell or pushed-out slot, and that circuit
+       0's threshold should stay at its reset value and circuit 0 be
+       dequeued before the next read and clear. Making responses exempt
+       from threshold and push-out would need new admission logic, which
+       is outside a spare-cell ECO.
+     - read-and-clear bench, discarded-response case (threshold of
+       circuit 0 written to 0, then a read and clear and a read after
+       restoring it)
+   * - R1.2-8
+     - The cycle rule is stated twice, once in the management text ("a
+       drop or a push-out in the sample cycle itself is counted in the
+       register after the clear") and again in the table of requests that
+       meet. The text also speaks of a drop in the sample cycle, which
+       cannot occur (R1.2-1).
+     - low
+     - Give the rule once in the management text and let the table row
+       say only that the order is fixed as given there. State the drop
+       rule as the ports show it: a cell discarded in a cell time before
+       the read and clear's is in word 5, and every later discard is in
+       the register.
+     - review of the text
+   * - R1.2-9
+     - A testbench at the ports cannot see the cycle of a push-out slot,
+       so it cannot split the slots returned during the read and clear's
+       cell time between word 6 and the register. It can check the sum
+       rule only. The sum also holds only modulo 2^32, which the text does
+       not say. Drops and push-out slots are both bounded by one admission
+       per cell time, so a register can wrap after 2^32 x 130 ns, about
+       558 s, between two reads and clears.
+     - low
+     - State that at the ports only the sum is checked, that the
+       per-cycle split is checked in the management unit test, and that
+       the sum is modulo 2^32.
+     - read-and-clear bench (sum of words 5 and 6 over every read and
+       clear, plus the final register, against the scoreboard's discard
+       and push-out counts); management unit test for the split
+   * - R1.2-10
+     - The change is to be made in metal only, and release 1.1's layout has
+       no spare cell. The change needs about 80 cells near the two
+       counters: 62 two-input gates for bits 1 to 31, two multiplexers for
+       bit 0, two OR gates for the enables, the opcode 4 decode and a few
+       buffers for the clear.
+     - high
+     - Release 1.2's base carries a spare population, added after global
+       placement: 12 tiles beside the counters with 72 AND gates, and
+       tiles near the other control units and on a grid. The frozen and
+       kit-update layouts are rebuilt and signed off again. The spare
+       flops are clock sinks outside the scan chains, with the reason in
+       the plan (Spare cells).
+     - the metal ECO's sign-off with its [frozen] table (placement and
+       base layers), and the list of spares that the ECO used
+   * - R1.2-11
+     - ``opcode == 3`` is decoded in several cones of the netlist: the
+       gather gate's enable, the load condition kept in front of the
+       response registers, ``response_pending`` and
+       ``state_read_valid``. If the ECO widens the gate's enable but not
+       the load condition, then in functional mode the gate pulses with
+       the condition at 0, the registers keep the previous response, and
+       a read and clear returns the previous read's words with a correct
+       clear behind them.
+     - none
+     - No change needed if every cone takes opcode 4. Make the change on
+       the net that all of them share, or on each copy.
+     - equivalence of the ECO netlist with the patched RTL (functional
+       constants); read-and-clear bench with ``test_enable`` 0

@@ -390,7 +390,8 @@ holds one command; words 0 and 2 to 12 are ignored.
    * - Bits
      - Field
    * - 31:28
-     - opcode: 0 none, 1 write threshold, 2 write control, 3 read
+     - opcode: 0 none, 1 write threshold, 2 write control, 3 read, 4 read
+       and clear (release 1.2)
    * - 27:24
      - tag, returned in the response
    * - 23:15
@@ -418,11 +419,11 @@ holds one command; words 0 and 2 to 12 are ignored.
    * - dropped cells
      - 31:0
      - 0
-     - cells discarded at admission, wraps
+     - cells discarded at admission, wraps, cleared by a read and clear
    * - pushed-out slots
      - 31:0
      - 0
-     - slots returned by push-out, wraps
+     - slots returned by push-out, wraps, cleared by a read and clear
    * - free slots
      - 12:0
      - 4096
@@ -481,6 +482,32 @@ slot may show the tail from before push-out. Word 7 is sampled before the
 response cell takes its own slot. For a circuit at or above ``CIRCUITS``
 the depth reads 0.
 
+A read and clear (opcode 4) is answered exactly as a read, with the same
+response cell, whose word 1 shows opcode 4. It also clears the dropped-cells
+and pushed-out-slots registers in the cycle in which words 5 to 7 and 9 are
+sampled, the sample cycle, which is phase 10 of the cell time in which the
+command is consumed. Words 5 and 6 count every event up to the cycle before
+the sample cycle. An event in the sample cycle is counted in the register
+after the clear, so a slot that push-out returns in that cycle leaves the
+pushed-out-slots register at 1. A cell discarded at admission is counted in
+phase 5 of the cell time that decides it, so a discard never falls in the
+sample cycle. The values returned by a sequence of reads and clears, added
+to the registers' final values, give the number of events since the core
+reset, modulo 2^32. The cycle count is never cleared.
+
+A read and clear that waits at the head of the holding FIFO behind a
+response clears nothing until it is consumed. Its counts are lost with its
+response, which happens in two cases. Circuit 0's threshold can discard the
+response, which is then counted as the first drop after the clear, so keep
+that threshold at its reset value while reads and clears are in use. A core
+reset between the command's consumption and the response's admission ends
+it without a response, and both registers restart from 0 as after every
+core reset. A missing tag in the responses shows either case.
+
+Opcode 4 is added by release 1.2's metal-only ECO, on the layout that has
+taken the kit update. The frozen and kit-update layouts, and the RTL in
+``rtl/``, ignore it like every other unknown opcode (5 to 15).
+
 Resets
 ------
 
@@ -534,6 +561,8 @@ Where requests meet
        the new one
    * - management read and any change of one circuit
      - order free within the cell time of the read
+   * - read and clear and a drop or push-out
+     - fixed, as given in Management
    * - admission and push-out of the victim
      - admitted cells of the victim are linked before push-out starts; during
        push-out its new frames are discarded
