@@ -114,6 +114,9 @@ $(eval $(call layout_stage,11_eco,eco))
 # The floorplan places the pins from release 1.0's table
 $(STAMPS)/1_floorplan.sha: flow/pins_release_1_0.tcl
 
+# Spare cells are added after global placement
+$(STAMPS)/4_global.sha: flow/spares.tcl
+
 # From the clock tree on, stages time both sign-off modes
 $(foreach stage,8_cts 9_route_global 10_route_detail 11_eco,$(eval $(STAMPS)/$(stage).sha: flow/scenes.tcl flow/reports.tcl))
 
@@ -187,6 +190,7 @@ outline: $(call layout_db,5_stitch) $(call layout_db,7_place)
 
 include flow/handoff.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/power.mk
 
 clean:

@@ -17,6 +17,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Place, driven by timing
 global_placement -timing_driven -virtual_cts -density $place_density -skip_io
 
+# Add the spare cells on the placed design
+source flow/spares.tcl
+
 # Save
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

@@ -1,0 +1,63 @@
+# Release 1.2: read and clear as a metal-only ECO
+
+# The functional change is a set of patches to copies of rtl/, tb/ and
+# model/, so that rtl/ and tb/ keep building release 1.1's base.
+METAL ?= build/metal
+METAL_SOURCE := $(METAL)/source
+METAL_PATCHES := $(sort $(wildcard eco/read_clear_*.patch))
+METAL_COPIED := rtl tb model tests design.json
+
+.PHONY: metal-source bench-metal model-metal
+metal-source: $(METAL)/design.json
+
+# Copy and patch
+$(METAL)/stamps/source.sha: FORCE
+	$(call stamp,eco/metal_design.py $(METAL_PATCHES) $(shell find $(METAL_COPIED) -type f | sort))
+$(METAL)/design.json: $(METAL)/stamps/source.sha
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp -r $(METAL_COPIED) $(METAL_SOURCE)/
+	for patch in $(METAL_PATCHES); do \
+	  echo "metal: applying $$patch"; \
+	  patch -p1 -d $(METAL_SOURCE) --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	python3 eco/metal_design.py --source $(METAL_SOURCE) --out $@
+
+# Testbench and reference model on the patched copy
+bench-metal: $(METAL)/design.json
+	BUILD_DIR=$(abspath $(METAL))/bench $(METAL_SOURCE)/tb/run_bench.sh
+
+model-metal: $(METAL)/design.json
+	cd $(METAL_SOURCE) && model/run_checks.sh
+
+# Synthesis of the patched RTL, the reference of the metal ECO's checks
+METAL_NETLIST := $(METAL)/synth/$(TOP).v
+.PHONY: metal-synth metal equivalence-metal
+metal-synth: $(METAL_NETLIST)
+$(METAL_NETLIST): $(METAL)/design.json $(SRAM_LIB) $(SRAM_LEF) $(SDC) tools/synth.tcl
+	@mkdir -p $(METAL)/synth $(METAL)/logs
+	rm -rf $(METAL)/synth/stages
+	RTL_FILES="$$(ls $(METAL_SOURCE)/rtl/*.sv | sort)" SYNTH_DIR=$(METAL)/synth NETLIST=$@ \
+	  bash -c 'time $(SYNTHESIZE)' 2>&1 | tee $(METAL)/logs/synth.log
+
+# ECO on the kit-update layout
+METAL_FINAL := $(METAL)/final
+metal: $(METAL_FINAL)/$(TOP).def $(METAL_FINAL)/$(TOP).gds
+$(METAL)/stamps/metal.sha: $(ECO_FINAL)/$(TOP).def $(ECO_KIT_FILES) FORCE
+	$(call stamp,$(ECO_FINAL)/$(TOP).odb $(ECO_KIT_FILES) flow/eco_metal.tcl eco/read_clear.tcl \
+	  flow/settings.tcl flow/scenes.tcl flow/reports.tcl $(SDC) $(SRAM_LIB) $(SRAM_LIB_FAST))
+$(METAL_FINAL)/$(TOP).def: $(METAL)/stamps/metal.sha
+	@mkdir -p $(METAL_FINAL) $(METAL)/logs
+	INPUT=$(ECO_FINAL)/$(TOP).odb KIT=$(ECO_KIT) LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \
+	  OUTPUT=$(METAL_FINAL)/$(TOP) REPORTS=$(METAL)/reports \
+	  bash -c 'time $(LAYOUT) flow/eco_metal.tcl' 2>&1 | tee $(METAL)/logs/eco_metal.log
+$(METAL_FINAL)/$(TOP).v: $(METAL_FINAL)/$(TOP).def ;
+$(METAL_FINAL)/$(TOP).gds: $(METAL_FINAL)/$(TOP).def flow/gds.py $(SRAM_LEF)
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
+	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(TECH_LEF) $(CELL_LEF) $(abspath $(SRAM_LEF))" \
+	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" 2>&1 | tee $(METAL)/logs/gds.log
+
+# Equivalence of the metal ECO's netlist with the patched RTL
+equivalence-metal: $(METAL_FINAL)/$(TOP).v $(METAL_NETLIST)
+	RTL_FILES="$$(ls $(METAL_SOURCE)/rtl/*.sv | sort)" TOP=$(TOP) NETLIST=$< STAGES=$(METAL)/synth/stages \
+	  WORK=$(METAL)/equivalence $(EQUIVALENCE) 2>&1 | tee $(METAL)/logs/equivalence.log
