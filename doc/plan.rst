@@ -783,6 +783,84 @@ four-state check pass on release 1.1, and the synthesized netlist proves
 equal to the RTL. Its layouts and sign-off runs are in runs/layout_1_1.rst
 and runs/release_1_1.rst.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds read and clear (opcode 4, the interface specification's
+Management section) as a late change that must leave the base masks as
+they are. The base therefore carries spare cells, and the change is made
+on the kit-update layout by rewiring spares in metal only. The RTL and
+testbench change is a patch in eco/ that make applies to a copy, so that
+rtl/ and tb/ still build the base.
+
+The change itself is small. Opcode 4 decodes as a read for the state read
+and the gather, and a clear strobe in the gather cycle opens the two event
+counters' clock gates and loads each counter with the event of that cycle.
+In gates that is an opcode decode of about seven cells, the clear and its
+complement, an OR in front of each counter's gate enable, a multiplexer on
+each counter's bit 0 and an AND gate on each of the other 62 bits, with
+four buffers for the complement's fan-out: about 80 cells, 63 of them
+two-input AND gates, all within 150 um of the counters.
+
+Spare cells
+^^^^^^^^^^^
+
+The spares are added after global placement, in tiles of 22 cells and a
+tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per tile
+     - Use
+   * - ``and2_1``
+     - 6
+     - gating a register input, as in read and clear
+   * - ``nand2_1``, ``nor2_1``, ``or2_1``
+     - 2 each
+     - decodes and enables
+   * - ``xor2_1``
+     - 1
+     - a compare or a counter bit
+   * - ``inv_2``
+     - 2
+     - inversions
+   * - ``buf_4``
+     - 1
+     - fan-out of a new control net
+   * - ``mux2_1``
+     - 2
+     - a register's new source
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - a term added to an enable or a condition
+   * - ``dfrtp_1``
+     - 2
+     - a state bit with the core reset
+
+The late changes expected in such a block fall in the control units:
+management, admission, push-out, dequeue and the east port. Read and clear
+needs 63 AND gates near the management counters, so 12 tiles (72 AND
+gates) sit around those counters, and 4 tiles around the registers of each
+of the other four units, enough for a change of a few dozen gates each.
+A further 28 tiles lie on a 300 um grid in three rows across the logic
+band, so that a spare is within about 150 um of any logic. That gives 56
+tiles, 1,232 spare cells and 56 tie cells, about 1.5% of the layout's
+standard cells and 1% of their area. No spare is a cell that the kit
+update bans, so the kit-update ECO leaves every spare in place.
+
+Every spare input is tied to its tile's tie cell, and outputs are left
+unconnected. The gates and tie cells are dont_touch, so that repair leaves
+them alone. The spare flops take their clock from ``clk_core`` before the
+clock tree is built, so that they are sinks of the tree and a change that
+uses one need not touch the tree. They are left without dont_touch, since
+the tree builder stops on a dont_touch sink. The spare flops are plain
+flops outside the scan chains. A chain keeps its length and order from the
+base, so that the tester's patterns stay valid after a metal ECO; a spare
+flop taken into use by such an ECO is not scanned, and the ECO's record
+lists it.
+
 Verification
 ------------
 

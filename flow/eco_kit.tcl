@@ -106,11 +106,12 @@ proc release_cells {locked} {
 # The frozen rows are packed, and with every other cell locked the wider
 # cells found room only a median 30 um away (up to 250 um), which broke
 # setup by 6 ns. Combinational neighbours may therefore give way by a few
-# microns. Flops, the clock tree, taps, diodes and macros stay locked.
+# microns. Flops, the clock tree, taps, diodes, macros and the dont_touch
+# spare gates and tie cells stay locked.
 proc with_neighbours {movable} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master getName] in [list $::diode_cell $::tap_cell]} {
+    if {[$master isSequential] || [$master getName] in [list $::diode_cell $::tap_cell] || [$inst isDoNotTouch]} {
       continue
     }
     set clock_driver 0
