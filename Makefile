@@ -229,20 +229,22 @@ early: $(PLACED_DEF)
 
 ci: model unit bench-signoff flow-ci check-floorplan early
 
-# Full sign-off from a clean build: the frozen layout and the ECO to GDS,
+# Full sign-off from a clean build: the frozen layout and both ECOs to GDS,
 # the project's own scripts for what the command does not measure, and the
-# sign-off command on both
-.PHONY: signoff signoff-frozen signoff-eco release xcheck
+# sign-off command on all three
+.PHONY: signoff signoff-frozen signoff-eco signoff-metal release xcheck
 SIGNOFF_FLAGS ?= --record
 xcheck:
 	$(XCHECK)
 
 signoff:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(METAL)
 	$(MAKE) gds
 	$(MAKE) signoff-frozen
 	$(MAKE) eco
 	$(MAKE) signoff-eco
+	$(MAKE) metal
+	$(MAKE) signoff-metal
 	$(MAKE) check-handoff
 
 signoff-frozen: $(FINAL)/$(TOP).gds
@@ -253,10 +255,15 @@ signoff-eco: $(ECO_FINAL)/$(TOP).gds
 	$(MAKE) eco-check sram-paths-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Release bars on both, after a whole sign-off
+signoff-metal: $(METAL_FINAL)/$(TOP).gds
+	$(MAKE) metal-check
+	signoff run signoff/$(TOP)_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release bars on all three, after a whole sign-off
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-eco
+	signoff run signoff/$(TOP)_metal.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-metal
 
 # Congestion map at global route for runs/
 .PHONY: congestion-picture

@@ -61,3 +61,27 @@ $(METAL_FINAL)/$(TOP).gds: $(METAL_FINAL)/$(TOP).def flow/gds.py $(SRAM_LEF)
 equivalence-metal: $(METAL_FINAL)/$(TOP).v $(METAL_NETLIST)
 	RTL_FILES="$$(ls $(METAL_SOURCE)/rtl/*.sv | sort)" TOP=$(TOP) NETLIST=$< STAGES=$(METAL)/synth/stages \
 	  WORK=$(METAL)/equivalence $(EQUIVALENCE) 2>&1 | tee $(METAL)/logs/equivalence.log
+
+# The project's own checks on the metal ECO
+.PHONY: metal-check scan-sim-metal xcheck-metal sram-paths-metal
+metal-check: equivalence-metal check-banned-metal scan-sim-metal xcheck-metal sram-paths-metal
+
+# No banned cell in the metal ECO's netlist
+.PHONY: check-banned-metal
+check-banned-metal: $(METAL_FINAL)/$(TOP).v $(ECO_KIT)/banned.txt
+	python3 eco/check_banned.py --banned $(ECO_KIT)/banned.txt $<
+
+# Scan shift through every chain of the metal ECO's netlist
+scan-sim-metal: $(METAL_FINAL)/$(TOP).v
+	python3 tests/scan/run_scan_shift.py --netlist $< --build $(METAL)/scan_sim \
+	  --sram-model tb/$(SRAM).v --threads $(THREADS) 2>&1 | tee $(METAL)/logs/scan_sim.log
+
+# Four-state check of the control outputs on the patched RTL
+xcheck-metal: $(METAL)/design.json
+	RTL_DIR=$(METAL_SOURCE)/rtl BUILD_DIR=$(abspath $(METAL))/xcheck $(XCHECK) 2>&1 | tee $(METAL)/logs/xcheck.log
+
+# Worst paths from and into the SRAMs on the metal ECO, on the updated kit
+sram-paths-metal: $(METAL_FINAL)/$(TOP).def $(ECO_KIT_FILES)
+	INPUT=$(METAL_FINAL)/$(TOP).odb SPEF_STEM=$(METAL_FINAL)/$(TOP) REPORTS=$(METAL)/reports \
+	  LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \
+	  $(LAYOUT) flow/report_sram.tcl 2>&1 | tee $(METAL)/logs/sram_paths.log
