@@ -233,3 +233,15 @@ Each run has a record of its own in this folder.
      - 0
      - 0.914 / 0.949
      - release_1_1.rst
+   * - release 1.2 development: metal-only read and clear from spares on
+       the kit-update layout, two netlists (flow; sign-off slack and frozen
+       checks on the second)
+     - 87fc8ac
+     - metal ECO, sign-off slack and frozen
+     - -1.080 / -0.278 (flow), +0.061 (sign-off)
+     - -55.8 / -0.87 (flow)
+     - +0.105 (sign-off)
+     - 
+     - 0 (router)
+     - 
+     - metal_eco.rst

@@ -1,0 +1,90 @@
+Metal-only ECO: read and clear
+==============================
+
+Release 1.2's read and clear (the interface specification, Management) is
+made on the kit-update layout from the base's spare cells by
+``make metal`` (flow/eco_metal.tcl with eco/read_clear.tcl). The stage
+finds every net it needs by query from named registers and clock gates,
+takes the nearest free spare for each new gate, moves pins between nets,
+destroys the wiring of every net whose pins changed and routes those nets
+on met1 to met4. It checks that no cell was added, removed, moved or
+changed, fill included, and fails on any router, antenna or wiring fault,
+since a metal-only change can add no diode.
+
+First development runs
+----------------------
+
+The runs below are on a development build of 87fc8ac: the base with its
+spares rebuilt from synthesis, the kit-update ECO on it, then the metal
+ECO. They decided how the change is built from the spares.
+
+The first netlist made the decoders see opcode 4 as 3 through an opcode-4
+decode of four gates, and took the clear from the net at the gather clock
+gate's enable. The flow read func setup at -1.080 ns on 99 endpoints. The
+worst path ran from ``u_mgmt.command_q[30]`` through the four new gates
+(the register's ``sdfxtp_1`` now drove five loads 75 um away, 1.42 ns),
+the existing opcode and phase decode and the gather's buffer chain to the
+clear, then through a ``nand2_1``, a ``buf_4`` and an ``and2_1`` to the
+counter bits::
+
+     5  0.07  1.03  1.42   4.76 ^ u_mgmt.command_q[30]$_DFFE_PP_/Q (sdfxtp_1)
+     2  0.02  0.24  0.43   5.19 v spare_admit_13_inv_2_0/Y (inv_2)
+     ...
+    13  0.08  0.34  0.53  10.84 ^ _071455_/X (buf_4)
+     4  0.05  0.80  0.77  11.61 v spare_mgmt_4_nand2_1_1/Y (nand2_1)
+    14  0.11  0.26  0.79  12.41 v spare_mgmt_4_buf_4_0/X (buf_4)
+     1  0.03  0.31  0.65  13.06 v spare_mgmt_8_and2_1_1/X (and2_1)
+                                -1.08   slack (VIOLATED)
+
+Two changes followed. The decoders' view of each opcode bit is now two or
+three gates from the register (bit 30 as ``q30 & (q31 | q29 | q28)`` in
+one ``a21oi``, bits 29 and 28 through two ``nand2``), and the clear is
+taken from the source of the gather's buffer chain, found by tracing back
+through buffers and inverters, 1.3 ns earlier. The flow then read
+-0.278 ns on 12 endpoints, of which 9 are the kit-update layout's own
+(-0.181 ns there), and the worst is the pushed-out counter's bit 31: the
+push-out event's carry chain, then the new ``and2_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First netlist
+     - Second netlist
+   * - spares used
+     - 79
+     - 82 (62 ``and2``, 4 ``nand2``, 4 ``buf_4``, 3 ``inv``, 3 ``nor2``,
+       3 ``or2``, 2 ``mux2``, 1 ``a21oi``)
+   * - nets routed by the stage
+     - 164
+     - 167
+   * - longest new net
+     - 335.1 um
+     - 330.9 um (the inverted clear to its fourth buffer)
+   * - setup func ss, flow
+     - -1.080 ns, 99 endpoints
+     - -0.278 ns, 12 endpoints
+   * - setup func ss, sign-off
+     - not run
+     - +0.061 ns (``pushed_out_q[31]``)
+   * - hold, sign-off
+     - not run
+     - +0.105 ns
+   * - router, antenna, wiring faults
+     - 0, 0, 0
+     - 0, 0, 0
+
+On the second netlist, ``make equivalence-metal`` proved the routed netlist
+equal to the patched RTL, and ``make metal-check`` passed (no banned cell,
+scan shift through the 16 chains, the four-state check on the patched RTL,
+SRAM paths with +0.460 ns on the worst read). The sign-off's frozen and
+slack checks (``--only slack,frozen``) passed: the seven kept kinds,
+``base_layers`` among them, are unchanged against the kit-update layout,
+with 0 cells added, removed, resized or moved and 355 nets rerouted (the
+router also moved neighbours' wires on met1 to met4). The rest of the
+sign-off was not run on this build.
+
+The flow reads this layout 0.34 ns worse than the sign-off, as it did the
+kit-update ECO of release 1.1. The spare population was not changed for
+these runs. The opcode gates came from tiles 60 to 90 um from the command
+register, since the management tiles are centred on the counters.
