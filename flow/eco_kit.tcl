@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/reports.tcl
 source eco/edits.tcl
+source tools/snapshot.tcl
 set_thread_count $::env(THREADS)
 
 # Read the frozen layout on the updated kit
@@ -24,11 +25,54 @@ puts "eco_kit: [dict size $kinds] cells banned by the update"
 set_dont_use [concat $::env(DONT_USE) [dict keys $kinds]]
 file mkdir $::env(REPORTS) $::env(WORK) [file dirname $::env(OUTPUT)]
 
-# Extract each scene with its corner's updated rules
+# Extract each scene as the sign-off does
+# On the same updated rules, the router's own extraction gave the ECO layout
+# 9% more wire capacitance than the sign-off's, and short nets up to half as
+# much again, so the gate-enable paths read 0.39 ns worse here than at
+# sign-off. Each corner is therefore extracted by OpenROAD from a DEF of the
+# layout, with the kit's resistance per cut (ohms), and the SPEF read back.
+# Both corners run side by side, one thread each.
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# Write the script that extracts one corner
+set extract_script $::env(WORK)/extract.tcl
+set file [open $extract_script w]
+puts $file {if {[catch {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(SRAM_LEF)
+  read_def $::env(EXTRACT_DEF)
+  foreach {layer ohms} $::env(EXTRACT_CUTS) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+  write_spef $::env(EXTRACT_SPEF)
+} message]} {
+  puts "extract: ERROR: $message"
+  exit 1
+}}
+close $file
+
+# Extract both corners and read them into their scenes
 proc extract_scenes {stem} {
+  set def $::env(WORK)/extract.def
+  write_def $def
+  set runs {}
   foreach {rules corner} [list $::rules_max slow $::rules_min fast] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $stem.$corner.spef
+    set spef $stem.$corner.spef
+    file delete $spef
+    dict set runs $corner [open |[list env EXTRACT_DEF=$def EXTRACT_RULES=$rules EXTRACT_SPEF=$spef \
+      EXTRACT_CUTS=$::cut_resistance openroad -no_init -no_splash -threads 1 -exit $::extract_script 2>@1] r]
+  }
+  dict for {corner channel} $runs {
+    set log [read $channel]
+    if {[catch {close $channel} message] || ![file exists $stem.$corner.spef]} {
+      puts $log
+      puts "eco_kit: ERROR: extraction at the $corner corner failed: $message"
+      exit 1
+    }
+    puts "eco_kit: extracted $stem.$corner.spef: [lindex [regexp -inline {Extract \d+ nets[^\n]*} $log] 0]"
     foreach scene [concat $::scenes flow_slow] {
       if {[string match *_$corner $scene]} {
         read_spef -corner $scene $stem.$corner.spef
@@ -242,13 +286,13 @@ proc worst_slack {delay} {
 set setup_aim 0.25
 set clock_sized 0
 
-# Check slew against the limit less the spread to sign-off
-# Sign-off's extraction read up to 7% more slew than this one on 37 pins
-# of release 1.0 that met the limit here, so the repair mends slew against
-# the SDC's limit less a margin, and the limit is set back for the reports.
-# On release 1.1 a 7% margin made 209 nets to mend, and the buffers that
-# mended them strung a chain of seven on a gate-enable path (-1.5 ns);
-# with 3% the repair mended 95 and the sign-off's electrical check passed.
+# Check slew against the limit less a margin
+# The margin dates from the router's own extraction, which read up to 7%
+# less slew than the sign-off's on 37 pins of release 1.0. On release 1.1
+# a 7% margin made 209 nets to mend, and the buffers that mended them
+# strung a chain of seven on a gate-enable path (-1.5 ns); with 3% the
+# repair mended 95 and the sign-off's electrical check passed. The limit is
+# set back for the reports.
 set slew_limit [sta::max_slew_check_limit]
 set repair_slew_limit [expr {0.97 * $slew_limit}]
 puts [format "eco_kit: slew repaired to %.3f ns against a limit of %.3f ns" $repair_slew_limit $slew_limit]
@@ -268,13 +312,42 @@ set_opt_config -area_per_period 20
 # A buf_1 that limit repair put on a late path cost 0.16 ns of setup, and
 # setup repair, sizing alone, left it in place.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
-for {set round 1} {1} {incr round} {
+
+# Count what a round is judged by
+proc round_figures {} {
   lassign [count_limit_violators] limits clock_limits
-  set setup [worst_slack max]
-  set hold [worst_slack min]
-  puts [format "eco_kit: repair round %d: %d limit violations, %d on clock nets, worst setup %.3f ns, worst hold %.3f ns" \
-    $round $limits $clock_limits $setup $hold]
-  if {!$limits && !($clock_limits && !$clock_sized) && $setup >= 0 && $hold >= 0} {
+  set failing 0
+  foreach scene $::scenes {
+    foreach delay {max min} {
+      incr failing [llength [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+    }
+  }
+  return [dict create setup [worst_slack max] hold [worst_slack min] failing $failing limits $limits clock_limits $clock_limits]
+}
+proc violations {figures} {
+  return [expr {[dict get $figures failing] + [dict get $figures limits] + [dict get $figures clock_limits]}]
+}
+proc round_line {round figures} {
+  return [format "repair round %d: worst setup %.3f ns, worst hold %.3f ns, %d failing endpoints, %d limit violations, %d on clock nets" \
+    $round [dict get $figures setup] [dict get $figures hold] [dict get $figures failing] [dict get $figures limits] [dict get $figures clock_limits]]
+}
+
+# Keep the replaced layout as round 0
+# A round is dropped, and the layout goes back to the best round so far,
+# when it leaves more violations than that round or lowers its worst setup
+# slack (to the picosecond). A round that clears violations may spend setup
+# slack as long as setup still holds: limit repair on this layout cleared
+# 31 slew misses for 1 ps. The repair would only do the same again from the
+# best round, so the rounds stop there.
+set best [round_figures]
+set best_round 0
+set best_rerouted $::rerouted
+set best_clock_sized $clock_sized
+save_layout eco_best
+puts "eco_kit: [round_line 0 $best], kept"
+for {set round 1} {1} {incr round} {
+  if {![dict get $best limits] && !([dict get $best clock_limits] && !$clock_sized) \
+      && [dict get $best setup] >= 0 && [dict get $best hold] >= 0} {
     break
   }
   if {$round > 4} {
@@ -289,11 +362,12 @@ for {set round 1} {1} {incr round} {
   }
 
   # Clock nets once, then other nets, setup and hold
-  if {$clock_limits && !$clock_sized} {
-    size_clock_drivers $changes
+  set round_log [open $::env(WORK)/eco_kit_round.rpt w]
+  if {[dict get $best clock_limits] && !$clock_sized} {
+    size_clock_drivers $round_log
     set clock_sized 1
   }
-  if {$limits} {
+  if {[dict get $best limits]} {
     repair_design -cap_margin $cap_margin
   }
   # Size cells alone for setup: buffering on extracted wires was taken back
@@ -313,14 +387,15 @@ for {set round 1} {1} {incr round} {
       dict set movable $name 1
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
       dict set movable $name 1
-      puts $changes "resize $name [dict get $masters $name] [[$inst getMaster] getName]"
+      puts $round_log "resize $name [dict get $masters $name] [[$inst getMaster] getName]"
     }
   }
   dict for {name master} $masters {
     if {[$block findInst $name] eq "NULL"} {
-      puts $changes "repair_removed $name $master"
+      puts $round_log "repair_removed $name $master"
     }
   }
+  close $round_log
   if {![dict size $movable]} {
     global_route -end_incremental
     puts "eco_kit: repair round $round changed nothing, stopping"
@@ -334,7 +409,35 @@ for {set round 1} {1} {incr round} {
   global_connect
   extract_scenes $::env(WORK)/repaired
   report_scene_slack $::env(REPORTS)/eco_kit_slack_repair$round.rpt
+
+  # Keep the round, or go back to the best one
+  set figures [round_figures]
+  set fewer [expr {[violations $figures] < [violations $best]}]
+  set slower [expr {round(1000 * [dict get $figures setup]) < round(1000 * [dict get $best setup])}]
+  if {[violations $figures] > [violations $best] || ($slower && !($fewer && [dict get $figures setup] >= 0))} {
+    puts "eco_kit: [round_line $round $figures], dropped for round $best_round"
+    restore_layout eco_best
+    set ::rerouted $best_rerouted
+    set clock_sized $best_clock_sized
+    set restored [round_figures]
+    puts "eco_kit: restored [round_line $best_round $restored]"
+    if {abs([dict get $restored setup] - [dict get $best setup]) > 0.001 || [violations $restored] != [violations $best]} {
+      puts "eco_kit: ERROR: the restored layout does not time as round $best_round did"
+      exit 1
+    }
+    break
+  }
+  puts "eco_kit: [round_line $round $figures], kept"
+  set round_log [open $::env(WORK)/eco_kit_round.rpt]
+  puts -nonewline $changes [read $round_log]
+  close $round_log
+  set best $figures
+  set best_round $round
+  set best_rerouted $::rerouted
+  set best_clock_sized $clock_sized
+  save_layout eco_best
 }
+puts "eco_kit: repair ends on round $best_round"
 
 set_opt_config -area_per_period 1.2
 foreach mode {func shift flow} {
