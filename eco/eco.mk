@@ -24,7 +24,7 @@ $(ECO_KIT_FILES) &: $(ECO)/stamps/kit.sha
 # ECO on the frozen layout
 eco: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds
 $(ECO)/stamps/eco.sha: $(FINAL)/$(TOP).def $(ECO_KIT_FILES) FORCE
-	$(call stamp,$(FINAL)/$(TOP).odb $(ECO_KIT_FILES) flow/eco_kit.tcl eco/edits.tcl \
+	$(call stamp,$(FINAL)/$(TOP).odb $(ECO_KIT_FILES) flow/eco_kit.tcl eco/edits.tcl flow/extract.tcl tools/snapshot.tcl \
 	  flow/settings.tcl flow/scenes.tcl flow/reports.tcl $(SDC) $(SRAM_LIB) $(SRAM_LIB_FAST),$(DONT_USE))
 $(ECO_FINAL)/$(TOP).def: $(ECO)/stamps/eco.sha
 	@mkdir -p $(ECO_FINAL) $(ECO)/logs

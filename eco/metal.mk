@@ -44,12 +44,12 @@ $(METAL_NETLIST): $(METAL)/design.json $(SRAM_LIB) $(SRAM_LEF) $(SDC) tools/synt
 METAL_FINAL := $(METAL)/final
 metal: $(METAL_FINAL)/$(TOP).def $(METAL_FINAL)/$(TOP).gds
 $(METAL)/stamps/metal.sha: $(ECO_FINAL)/$(TOP).def $(ECO_KIT_FILES) FORCE
-	$(call stamp,$(ECO_FINAL)/$(TOP).odb $(ECO_KIT_FILES) flow/eco_metal.tcl eco/read_clear.tcl \
+	$(call stamp,$(ECO_FINAL)/$(TOP).odb $(ECO_KIT_FILES) flow/eco_metal.tcl eco/read_clear.tcl flow/extract.tcl \
 	  flow/settings.tcl flow/scenes.tcl flow/reports.tcl $(SDC) $(SRAM_LIB) $(SRAM_LIB_FAST))
 $(METAL_FINAL)/$(TOP).def: $(METAL)/stamps/metal.sha
 	@mkdir -p $(METAL_FINAL) $(METAL)/logs
 	INPUT=$(ECO_FINAL)/$(TOP).odb KIT=$(ECO_KIT) LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \
-	  OUTPUT=$(METAL_FINAL)/$(TOP) REPORTS=$(METAL)/reports \
+	  OUTPUT=$(METAL_FINAL)/$(TOP) REPORTS=$(METAL)/reports WORK=$(METAL)/work \
 	  bash -c 'time $(LAYOUT) flow/eco_metal.tcl' 2>&1 | tee $(METAL)/logs/eco_metal.log
 $(METAL_FINAL)/$(TOP).v: $(METAL_FINAL)/$(TOP).def ;
 $(METAL_FINAL)/$(TOP).gds: $(METAL_FINAL)/$(TOP).def flow/gds.py $(SRAM_LEF)

@@ -13,22 +13,12 @@ source $::env(KIT)/set_rc.tcl
 set rules_max $::env(KIT)/rules.openrcx.sky130A.max.calibre
 set rules_min $::env(KIT)/rules.openrcx.sky130A.min.calibre
 set_routing_layers -signal $signal_layers -clock $clock_layers
-file mkdir $::env(REPORTS) [file dirname $::env(OUTPUT)]
+file mkdir $::env(REPORTS) $::env(WORK) [file dirname $::env(OUTPUT)]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Extract each scene with its corner's updated rules
-proc extract_scenes {stem} {
-  foreach {rules corner} [list $::rules_max slow $::rules_min fast] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $stem.$corner.spef
-    foreach scene [concat $::scenes flow_slow] {
-      if {[string match *_$corner $scene]} {
-        read_spef -corner $scene $stem.$corner.spef
-      }
-    }
-  }
-}
+# Extract each scene as the sign-off does
+source flow/extract.tcl
 
 # Record every cell with its place, fill included
 proc cell_places {} {
