@@ -245,3 +245,14 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - metal_eco.rst
+   * - release 1.2 development: the kit-update ECO timed on the sign-off's
+       extraction, best repair round kept (on release 1.1's layout)
+     - cfdcc1f
+     - kit-update ECO, sign-off timing groups
+     - +0.088 (flow), +0.089 (sign-off)
+     - 0
+     - +0.104
+     - 
+     - 0 (router)
+     - 
+     - eco_timing_1_2.rst
