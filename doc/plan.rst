@@ -842,12 +842,13 @@ tie cell:
 The late changes expected in such a block fall in the control units:
 management, admission, push-out, dequeue and the east port. Read and clear
 needs 63 AND gates near the management counters, so 12 tiles (72 AND
-gates) sit around those counters, and 4 tiles around the registers of each
-of the other four units, enough for a change of a few dozen gates each.
-A further 28 tiles lie on a 300 um grid in three rows across the logic
-band, so that a spare is within about 150 um of any logic. That gives 56
-tiles, 1,232 spare cells and 56 tie cells, about 1.5% of the layout's
-standard cells and 1% of their area. No spare is a cell that the kit
+gates) sit around those counters, and 2 tiles at the command register for
+the opcode decode. Each of the other four units has 4 tiles around its
+registers, enough for a change of a few dozen gates each. A further 28
+tiles lie on a 300 um grid in three rows across the logic band, so that a
+spare is within about 150 um of any logic. That gives 58 tiles, 1,276
+spare cells and 58 tie cells, about 1.5% of the layout's standard cells
+and 1% of their area. No spare is a cell that the kit
 update bans, so the kit-update ECO leaves every spare in place.
 
 Every spare input is tied to its tile's tie cell, and outputs are left

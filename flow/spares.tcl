@@ -22,10 +22,12 @@ set spare_tile {
 
 # Tiles near the control units, centred on the registers named
 # The management unit's share is sized for the read-and-clear change of
-# release 1.2 (about 63 two-input AND gates on the event counters' inputs),
-# the others for a change of a few dozen gates each.
+# release 1.2 (about 63 two-input AND gates on the event counters' inputs,
+# and an opcode decode at the command register), the others for a change
+# of a few dozen gates each.
 set spare_groups {
   mgmt {u_mgmt.dropped_q* u_mgmt.pushed_out_q*} 12
+  command {u_mgmt.command_q*} 2
   admit {u_admit.*} 4
   pushout {u_pushout.*} 4
   dequeue {u_dequeue.*} 4
