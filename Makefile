@@ -200,7 +200,7 @@ clean:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model unit unit-planted bench bench-signoff early
+.PHONY: ci model unit unit-planted bench bench-signoff bench-signoff-metal early
 model:
 	model/run_checks.sh
 
@@ -223,11 +223,15 @@ bench:
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
+# Testbench, coverage and mutants of the patched copy for the metal ECO
+bench-signoff-metal: metal-source
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench-metal
+
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: model unit bench-signoff flow-ci check-floorplan early
+ci: model unit unit-metal bench-signoff bench-signoff-metal flow-ci check-floorplan early
 
 # Full sign-off from a clean build: the frozen layout and both ECOs to GDS,
 # the project's own scripts for what the command does not measure, and the

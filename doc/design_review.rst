@@ -548,10 +548,10 @@ the base layout.
        and an event in phase 10 leaves the register at 1. Note that the
        drop case and the case of both events at once exist only in a unit
        test that drives ``drop`` at phase 10.
-     - read-and-clear bench, sample-cycle case (a push-out claim at each
-       phase 8 to 11 of the read and clear's cell time); management unit
-       test driving ``drop``, ``pushout`` and both at phase 10, in
-       functional and test mode
+     - ``walk`` of the patched testbench (push-out steps met on both
+       parities of the sample cycle); the management unit test of
+       ``make unit-metal`` (drop, push-out, both and neither at phases 9 to
+       11, in functional and test mode)
    * - R1.2-2
      - Two reads and clears 13 cycles apart. The first is gathered at
        phase 10 of cell time n, so ``response_pending`` is 1 at phase 0

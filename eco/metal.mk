@@ -30,6 +30,21 @@ bench-metal: $(METAL)/design.json
 model-metal: $(METAL)/design.json
 	cd $(METAL_SOURCE) && model/run_checks.sh
 
+# Unit tests of the management unit and of the core on the patched copy
+# The patch cannot carry a file mode, so the new script is run through bash.
+.PHONY: unit-metal
+unit-metal: $(METAL)/design.json
+	RTL_DIR=$(abspath $(METAL_SOURCE))/rtl BUILD_DIR=$(abspath $(METAL))/unit_mgmt \
+	  bash $(METAL_SOURCE)/tests/unit/run_mgmt.sh
+	RTL_DIR=$(abspath $(METAL_SOURCE))/rtl BUILD_DIR=$(abspath $(METAL))/unit_core \
+	  $(METAL_SOURCE)/tests/unit/run_core.sh
+
+# Planted read-and-clear faults that the management unit test must catch
+# Each fault is made in a copy of the patched RTL; about 2 minutes.
+.PHONY: unit-metal-planted
+unit-metal-planted: $(METAL)/design.json
+	cd $(METAL_SOURCE) && BUILD_DIR=$(abspath $(METAL))/unit_mgmt_planted bash tests/unit/run_mgmt_planted.sh
+
 # Synthesis of the patched RTL, the reference of the metal ECO's checks
 METAL_NETLIST := $(METAL)/synth/$(TOP).v
 .PHONY: metal-synth metal equivalence-metal
