@@ -565,9 +565,9 @@ the base layout.
      - No change needed. The 13-cycle case cannot occur, and the clear
        fires once per consumed command because ``busy_q`` falls at the
        edge that ends phase 10.
-     - read-and-clear bench, back-to-back case (reads and clears and
-       reads at the closest spacing, the sum of words 6 and the register
-       held to the count of push-out slots)
+     - ``management`` and ``walk`` of the patched testbench (reads and
+       clears with no cell between them, summed against the bench's own
+       counts); the management unit test's back-to-back scenario
    * - R1.2-3
      - A read is gathered at phase 10 of n and a read and clear is at the
        head of the holding FIFO. Phase 0 of n+1 takes the response, and
@@ -578,8 +578,9 @@ the base layout.
      - none
      - No change needed. The clear decode includes ``busy_q``, which only
        a consume sets.
-     - read-and-clear bench, waiting case (response held by a full free
-       list and by ``cm_ready`` low for several cell times)
+     - ``management`` of the patched testbench (30 cells queued behind
+       ``cm_ready`` low, reads and clears among them, each response's word
+       5 checked exactly)
    * - R1.2-4
      - ``rst_core_n`` falls in each phase from 5 of n to 4 of n+1. Up to
        the edge that ends phase 10 the reset clears ``busy_q``, so no
@@ -592,9 +593,9 @@ the base layout.
      - The text should say that a core reset before the response is
        admitted ends a read and clear without a response, and that the
        registers restart from 0 as after any core reset. No RTL change.
-     - read-and-clear bench, reset case (``rst_core_n`` at minimum length
-       in each of phases 5 to 12 and 0 to 4, then a read at the first
-       command after reset expecting 0 and 0)
+     - the management unit test's reset scenario (an 8-cycle core reset
+       in each cycle from the consume to phase 4 of the next cell time,
+       then a read expecting 0 and 0)
    * - R1.2-5
      - No event in the sample cycle: the gate's enable is ``clear``, the
        gate passes one pulse and the register loads 0. With
@@ -610,8 +611,9 @@ the base layout.
        the gather gate, and the ungated copies) must take ``clear`` and
        opcode 4 in the same patch, or it will report the correct change
        as failing.
-     - read-and-clear bench in functional and test mode; core test gate
-       check with the patched expectations
+     - the management unit test in functional and test mode, with its
+       gate pulse check; the core unit test's gate check with the patched
+       expectations (``make unit-metal``)
    * - R1.2-6
      - The enables of ``u_dropped_gate`` and ``u_pushed_out_gate`` now
        include ``clear``, decoded from ``busy_q``, ``phase`` and
@@ -646,9 +648,8 @@ the base layout.
        dequeued before the next read and clear. Making responses exempt
        from threshold and push-out would need new admission logic, which
        is outside a spare-cell ECO.
-     - read-and-clear bench, discarded-response case (threshold of
-       circuit 0 written to 0, then a read and clear and a read after
-       restoring it)
+     - ``management`` of the patched testbench (circuit 0's threshold at
+       0, a read and clear, then a read showing its dropped response)
    * - R1.2-8
      - The cycle rule is stated twice, once in the management text ("a
        drop or a push-out in the sample cycle itself is counted in the
@@ -674,9 +675,9 @@ the base layout.
      - State that at the ports only the sum is checked, that the
        per-cycle split is checked in the management unit test, and that
        the sum is modulo 2^32.
-     - read-and-clear bench (sum of words 5 and 6 over every read and
-       clear, plus the final register, against the scoreboard's discard
-       and push-out counts); management unit test for the split
+     - ``walk`` of the patched testbench (38 reads and clears, their
+       words 5 and 6 and the final read against the bench's counts); the
+       management unit test for the split by cycle
    * - R1.2-10
      - The change is to be made in metal only, and release 1.1's layout has
        no spare cell. The change needs about 80 cells near the two
