@@ -284,6 +284,14 @@ proc ease_clock_slews {} {
   read_modes
 }
 
+# Estimate the clock wires as the slow extraction will
+# The wire values alone make the builder's deep trees look faster than they
+# route, against the short trees of the outer taps. Evened to 0.11 ns on
+# them, the west column tap came 0.27 ns before the mean at sign-off. The
+# trees and the evening of the taps use the slow extraction rules, and the
+# repair goes back to the wire values.
+set_extraction_rules_file $rules_max
+
 # Build the gated branches first
 # The builder counts the tree behind a clock gate when it balances the gate
 # against the registers beside it only if that tree already stands, so the
@@ -451,11 +459,125 @@ for {set round 0} {$round < 6} {incr round} {
 foreach tap $taps {
   puts [format "cts: %-20s %.3f ns" [[net_driver $tap] getName] [dict get $latencies [$tap getName]]]
 }
+
+# Clock the SRAM read ports early
+# An SRAM read launches on the falling edge of the port's clock and must
+# reach its register by the next rising edge, while the port's address and
+# enable have most of a cycle in hand. Every SRAM clock pin whose read paths
+# have less than sram_read_slack of setup slack is moved up its own tap's
+# tree to the net of the same sense that arrives nearest sram_read_lead
+# before the taps' mean, provided the hold slack into that port at the fast
+# corner exceeds the lead. Builder cells left without sinks are removed,
+# and hold repair below covers the rest. Sign-off leaves macro clock pins
+# out of its skew figures.
+set sram_read_lead 0.30
+set sram_read_slack 1.0
+proc same_sense_nets {iterm} {
+  set nets {}
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {!$inverted} {
+      lappend nets $net
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || $driver in $::trunk} {
+      break
+    }
+    if {[string match *inv* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $nets
+}
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] func_slow]
+    }
+  }
+  return ""
+}
+proc worst_slack {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set tap_mean 0.0
+foreach latency [dict values $latencies] {
+  set tap_mean [expr {$tap_mean + $latency / [dict size $latencies]}]
+}
+set aim [expr {$tap_mean - $sram_read_lead}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![regexp {^clk(\d)$} $pin_name -> port] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]/$pin_name
+    set inputs {}
+    foreach other [$inst getITerms] {
+      set other_name [[$other getMTerm] getName]
+      if {[$other isInputSignal] && $other_name ne $pin_name && [regexp {^[a-z]+(\d)} $other_name -> digit] && $digit == $port} {
+        lappend inputs [get_pins [$inst getName]/$other_name]
+      }
+    }
+    set read [worst_slack -scenes func_slow -path_delay max -from [get_pins $name]]
+    set hold [worst_slack -scenes func_fast -path_delay min -to $inputs]
+    set before [clock_arrival [get_pins $name] func_slow]
+    if {$read eq "" || $read >= $sram_read_slack || ($hold ne "" && $hold <= $sram_read_lead)} {
+      puts [format "cts: %s kept, read slack %s, input hold slack %s" $name $read $hold]
+      continue
+    }
+    set best [$iterm getNet]
+    foreach net [same_sense_nets $iterm] {
+      set arrival [net_arrival $net]
+      if {$arrival ne "" && abs($arrival - $aim) < abs([net_arrival $best] - $aim)} {
+        set best $net
+      }
+    }
+    set old [$iterm getNet]
+    set old_name [$old getName]
+    if {$best ne $old} {
+      $iterm disconnect
+      $iterm connect $best
+      set unused $old
+      while {![llength [lsearch -all -inline [lmap sink [$unused getITerms] { $sink isInputSignal }] 1]]} {
+        set driver [net_driver $unused]
+        if {$driver eq "NULL" || $driver in $trunk} {
+          break
+        }
+        set above [[$driver findITerm A] getNet]
+        puts "cts: [$driver getName] removed, as it drove only that SRAM"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $unused
+        set unused $above
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %s read slack %.3f, input hold slack %s, from %s to %s, arrives %.3f ns, was %.3f (taps' mean %.3f)" \
+      $name $read $hold $old_name [$best getName] [clock_arrival [get_pins $name] func_slow] $before $tap_mean]
+  }
+}
+
 set_dont_touch [lmap inst $trunk { $inst getName }]
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_modes
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Repair limits, then setup and hold in both modes
