@@ -117,10 +117,6 @@ $(STAMPS)/1_floorplan.sha: flow/pins_release_1_0.tcl
 # Spare cells are added after global placement
 $(STAMPS)/4_global.sha: flow/spares.tcl
 
-# Repair builds the reset and test enable trees first, and the ECO releases them
-$(STAMPS)/6_repair.sha: flow/reset_tree.tcl
-$(STAMPS)/11_eco.sha: flow/reset_tree.tcl
-
 # From the clock tree on, stages time both sign-off modes
 $(foreach stage,8_cts 9_route_global 10_route_detail 11_eco,$(eval $(STAMPS)/$(stage).sha: flow/scenes.tcl flow/reports.tcl))
 

@@ -256,3 +256,25 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - eco_timing_1_2.rst
+   * - release 1.2 development: reset, scan enable and test enable trees
+       (four runs; taken out again after the kit-update ECO missed setup)
+     - 51b0222
+     - kit-update ECO and metal ECO
+     - +0.337 (frozen, flow), -0.268 (kit-update ECO)
+     - -0.268
+     - +0.103
+     - 
+     - 0 (router)
+     - 
+     - reset_trees_1_2.rst
+   * - release 1.2 development: clock tree on the slow extraction's
+       estimates, SRAM read ports clocked early
+     - 42765e4
+     - sign-off slack, clocks, electrical on both layouts
+     - +0.544 (frozen), +0.040 (ECO)
+     - 0
+     - +0.100 / +0.108
+     - 
+     - 0 (router)
+     - 
+     - clock_skew_1_2.rst

@@ -320,8 +320,7 @@ shift simulation were not run on this layout.
 On main
 -------
 
-The trees were then taken into main (the commit that adds
-``flow/reset_tree.tcl``) and built on a development build with the kit-update
+The trees were then taken into main (commit 51b0222) and built on a development build with the kit-update
 ECO and the metal ECO. The frozen layout's flow report gave +0.337 ns of
 setup, but the kit-update ECO then ended at -0.268 ns on the comparison
 tree's gate enable ``u_max_tree.g_level[2].g_node[15]`` (1 failing
@@ -329,5 +328,5 @@ endpoint; its repair rounds gained 13 ps), and three SRAM read clock pins
 broke the slew limit (0.59 to 0.60 ns). The metal ECO on it failed its own
 check: the global router's incremental route inserted one antenna diode in
 place of a filler. The trees were therefore taken out again in the next
-commit, so that the release goes on from the layout without them; the
-code stays in the history for the next attempt.
+commit, so that the release goes on from the layout without
+them; the code stays in the history for the next attempt.
