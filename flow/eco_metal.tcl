@@ -49,6 +49,9 @@ set start_cells [cell_places]
 set start_pins [net_pins]
 puts "eco_metal: [dict size $start_cells] cells and [dict size $start_pins] signal nets in the kit-update layout"
 
+# Keep antenna diodes out of the route, since they would be new cells
+set_dont_use sky130_fd_sc_hd__diode_*
+
 # Make the change from spare cells
 global_route -start_incremental
 source eco/read_clear.tcl
