@@ -88,3 +88,48 @@ The flow reads this layout 0.34 ns worse than the sign-off, as it did the
 kit-update ECO of release 1.1. The spare population was not changed for
 these runs. The opcode gates came from tiles 60 to 90 um from the command
 register, since the management tiles are centred on the counters.
+
+Timed as the sign-off times it, and the counters' reserve
+---------------------------------------------------------
+
+Once both ECO stages timed their layouts on the sign-off's extraction
+(runs/eco_timing_1_2.rst), and with the clock tree of
+runs/clock_skew_1_2.rst and two spare tiles at the command register, the
+metal ECO read -0.105 ns on two endpoints, bits 31 and 30 of the
+pushed-out counter. The kit-update layout had +0.50 ns on bit 31: the
+push-out event's carry chain, then the new ``and2_1`` (0.37 ns) with its
+wires.
+
+Two fixes were tried, each on the same kit-update layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Metal ECO setup, func ss
+     - Kept
+   * - bit 31 from a spare XOR of the old XNOR gate's inputs and a NOR
+       with the clear, in place of the AND gate
+     - -0.250 ns: ``xor2_1`` and ``nor2_1`` are slower than the AND they
+       replace, and the NOR's 0.37 ns output slew raised the register's
+       setup time to 0.78 ns
+     - no
+   * - the kit-update ECO repairs with 0.65 ns more setup uncertainty on
+       the 64 event counter registers (``flow/eco_kit.tcl``), then the
+       SDC's own for its reports
+     - +0.056 ns (the kit-update layout's own worst, a comparison tree
+       gate enable); the kit-update layout itself +0.056 ns
+     - yes
+
+The first 0.45 ns of reserve left the counters above zero, so the repair
+did not start; 0.65 ns, the cost measured on bit 31, made it size their
+paths.
+
+On the development build of ba814c5 the metal ECO took 82 spares (62
+``and2``, 4 ``nand2``, 4 ``buf_4``, 3 ``inv_2``, 3 ``nor2``, 3 ``or2``, 2
+``mux2`` and 1 ``a21oi``), the farthest 78.6 um from its loads, and routed
+168 nets, the longest the inverted clear at 283.8 um, with no cell added,
+removed or moved and no router, antenna or wiring fault. ``make
+metal-check`` passed: equivalence with the patched RTL, no banned cell,
+scan shift through the 16 chains, the four-state check, and the worst SRAM
+read at +0.385 ns in the project's script. A spare flop was not needed.
