@@ -862,6 +862,31 @@ base, so that the tester's patterns stay valid after a metal ECO; a spare
 flop taken into use by such an ECO is not scanned, and the ECO's record
 lists it.
 
+Timing of the ECOs
+^^^^^^^^^^^^^^^^^^
+
+A metal ECO is judged by the flow before its sign-off, so both ECO stages
+time their layouts on SPEF that OpenROAD extracts as the sign-off does; the
+router's own extraction read the kit-update layout's gate enables 0.39 ns
+worse (runs/eco_timing_1_2.rst). The kit-update ECO keeps the best of its
+repair rounds. It also repairs the 64 event counter registers with 0.65 ns
+more setup uncertainty than the SDC's, the cost that the read-and-clear
+gates put on the pushed-out counter's top bit, so that the metal ECO finds
+that room in the layout (runs/metal_eco.rst).
+
+The clock tree is built and its taps evened on estimates made with the
+slow extraction rules, which cut the sign-off's skew from 0.374 to
+0.328 ns. Evened taps took away the early clock that the west SRAMs' read
+ports had by accident, so each SRAM read port whose reads have less than
+1 ns of setup is moved to a tree net 0.3 ns ahead of the taps' mean, where
+the hold into that port allows it (runs/clock_skew_1_2.rst).
+
+The reset, scan enable and test enable nets are still buffered by repair.
+Held buffer trees from their drivers cut the core reset from 26 buffers to
+14 on the frozen layout, but the kit-update ECO on that base missed setup
+by 0.27 ns, so this base does not carry them (runs/reset_trees_1_2.rst,
+which also counts where repair's 19,000 cells go).
+
 Verification
 ------------
 
