@@ -6,9 +6,11 @@ with its own power grid and clock trees. You place it as a macro, feed its
 met5 grid from the west and east edges, bring its two clocks and resets, and
 time its ports with the Liberty models against the budgets below. The ports
 and their behaviour are specified in the interface specification, and the
-floorplan and grid in the plan. The block that goes to the chip is the
-layout after the kit-update ECO; the views of the frozen layout are built
-beside it for comparison.
+floorplan and grid in the plan. From release 1.2 the block that goes to
+the chip is the metal-only ECO of read and clear on the layout after the
+kit-update ECO; it differs from that layout in signal wiring on met1 to
+met4 alone. The views of the kit-update and frozen layouts are built beside
+it for comparison.
 
 Pins
 ----
@@ -192,13 +194,14 @@ supply to the strap ends, at the block's 0.18 W.
 Hand-off views
 --------------
 
-``make handoff`` writes two sets of views into build/flow/handoff (under
-the build folder given as ``BUILD``): ``eco``, from the layout after the kit
-update in build/eco/final, which is what goes to the chip, and ``frozen``,
-from the frozen layout in build/flow/final. ``make check-handoff`` checks
-them and ``make handoff-trial`` tries them in a small top, as described
-below. The timing models and the insertion table of the ECO set come from
-the updated kit's cell libraries and its extraction rules.
+``make handoff`` writes three sets of views into build/flow/handoff (under
+the build folder given as ``BUILD``): ``metal``, from the metal-only ECO in
+build/metal/final, which is what goes to the chip, ``eco``, from the layout
+after the kit update in build/eco/final, and ``frozen``, from the frozen
+layout in build/flow/final. ``make check-handoff`` checks them and ``make
+handoff-trial`` tries them in a small top, as described below. The timing
+models and the insertion tables of the two ECO sets come from the updated
+kit's cell libraries and its extraction rules.
 
 .. list-table::
    :header-rows: 1
