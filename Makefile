@@ -224,7 +224,9 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # Testbench, coverage and mutants of the patched copy for the metal ECO
-bench-signoff-metal: metal-source
+# The configuration's corners name the updated kit and the SRAM views, so
+# both are derived first.
+bench-signoff-metal: metal-source eco-kit views
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench-metal
 
 # Constraints and taps on the placed design
