@@ -100,3 +100,10 @@ sram-paths-metal: $(METAL_FINAL)/$(TOP).def $(ECO_KIT_FILES)
 	INPUT=$(METAL_FINAL)/$(TOP).odb SPEF_STEM=$(METAL_FINAL)/$(TOP) REPORTS=$(METAL)/reports \
 	  LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \
 	  $(LAYOUT) flow/report_sram.tcl 2>&1 | tee $(METAL)/logs/sram_paths.log
+
+# Small picture of the metal ECO's layout for runs/ and the README
+.PHONY: metal-picture
+metal-picture: $(METAL_FINAL)/$(TOP).def flow/picture.tcl
+	DEF=$< IMAGE=$(abspath $(METAL))/$(TOP)_metal_routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $(METAL)/$(TOP)_metal_routed_full.png -resize 720x -colors 64 runs/$(TOP)_metal_routed_1_2.png

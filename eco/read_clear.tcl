@@ -206,35 +206,62 @@ set q {}
 foreach bit {28 29 30 31} {
   dict set q $bit [pin_net [dict get $opcode $bit] Q]
 }
-set q_n {}
-foreach bit {28 29 30} {
-  dict set q_n $bit [spare_gate inv_2 $near_opcode [dict create A [dict get $q $bit]] eco_read_clear_q${bit}_n]
-}
-set high_zero [spare_gate nor2_1 $near_opcode [dict create A [dict get $q 31] B [dict get $q 29]] eco_read_clear_q31_q29_zero]
-set upper_zero [spare_gate nor2_1 $near_opcode [dict create A [dict get $q 31] B [dict get $q 28]] eco_read_clear_q31_q28_zero]
-set four_28 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q 30] B $high_zero] eco_read_clear_four_not28]
-set four_29 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q 30] B $upper_zero] eco_read_clear_four_not29]
-set seen [dict create \
-  30 [spare_gate a21oi_1 $near_opcode [dict create A1 $high_zero A2 [dict get $q_n 28] B1 [dict get $q_n 30]] eco_read_clear_opcode30] \
-  29 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q_n 29] B $four_29] eco_read_clear_opcode29] \
-  28 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q_n 28] B $four_28] eco_read_clear_opcode28]]
 
+# Find the decoders of each bit before any gate is added
 # A load on the response's data path reaches its own bit of the response
 # register alone; a decoder reaches every bit through the gather.
 set ::response_inputs {}
 for {set bit 0} {$bit < 32} {incr bit} {
   dict set ::response_inputs [[find_register "u_mgmt.response_command_q\[$bit\]"] findITerm D] $bit
 }
-set decoders_moved 0
-dict for {bit net} $seen {
+set decoders {}
+foreach bit {28 29 30} {
+  dict set decoders $bit {}
   foreach load [leaf_loads [dict get $q $bit]] {
     set inst [$load getInst]
     if {[[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
       continue
     }
-    if {[response_bits $inst 1] eq [list $bit]} {
-      continue
+    if {[response_bits $inst 1] ne [list $bit]} {
+      dict lappend decoders $bit $load
     }
+  }
+}
+
+# Take each register bit through a buffer beside its register
+# The registers are small flops, and the new gates would load their
+# outputs with long wires.
+set q_buffered {}
+foreach bit {28 29 30 31} {
+  dict set q_buffered $bit [spare_gate buf_4 [centre [dict get $opcode $bit]] [dict create A [dict get $q $bit]] eco_read_clear_q$bit]
+}
+set q_n {}
+foreach bit {28 29 30} {
+  dict set q_n $bit [spare_gate inv_2 $near_opcode [dict create A [dict get $q_buffered $bit]] eco_read_clear_q${bit}_n]
+}
+set high_zero [spare_gate nor2_1 $near_opcode [dict create A [dict get $q_buffered 31] B [dict get $q_buffered 29]] eco_read_clear_q31_q29_zero]
+set upper_zero [spare_gate nor2_1 $near_opcode [dict create A [dict get $q_buffered 31] B [dict get $q_buffered 28]] eco_read_clear_q31_q28_zero]
+set four_28 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q_buffered 30] B $high_zero] eco_read_clear_four_not28]
+set four_29 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q_buffered 30] B $upper_zero] eco_read_clear_four_not29]
+
+# Put each bit's last gate among its decoders
+proc load_centre {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [centre [$load getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+set seen [dict create \
+  30 [spare_gate a21oi_1 [load_centre [dict get $decoders 30]] [dict create A1 $high_zero A2 [dict get $q_n 28] B1 [dict get $q_n 30]] eco_read_clear_opcode30] \
+  29 [spare_gate nand2_1 [load_centre [dict get $decoders 29]] [dict create A [dict get $q_n 29] B $four_29] eco_read_clear_opcode29] \
+  28 [spare_gate nand2_1 [load_centre [dict get $decoders 28]] [dict create A [dict get $q_n 28] B $four_28] eco_read_clear_opcode28]]
+set decoders_moved 0
+dict for {bit net} $seen {
+  foreach load [dict get $decoders $bit] {
     move_pin $load $net
     incr decoders_moved
   }
@@ -245,15 +272,19 @@ puts "read_clear: $decoders_moved decoder pins of opcode bits 28 to 30 moved to 
 # A gather is a read or a read and clear, and only opcode 4 has bit 30 set.
 # The gather's clock gate enable comes through a buffer chain that feeds
 # the response registers, so the clear is taken from the chain's source.
+# Both go through a buffer beside them, which takes the long wires to the
+# counters.
 lassign [chain_source [pin_net $gather_gate GATE]] gather gather_polarity
 set near_gather [centre [[$gather getFirstOutput] getInst]]
 if {$gather_polarity} {
-  set clear [spare_gate and2_1 $near_gather [dict create A $gather B [dict get $q 30]] eco_read_clear_clear]
-  set clear_root [spare_gate nand2_1 $near_gather [dict create A $gather B [dict get $q 30]] eco_read_clear_clear_n]
+  set clear_gate [spare_gate and2_1 $near_gather [dict create A $gather B [dict get $q_buffered 30]] eco_read_clear_clear_gate]
+  set clear_n_gate [spare_gate nand2_1 $near_gather [dict create A $gather B [dict get $q_buffered 30]] eco_read_clear_clear_n_gate]
 } else {
-  set clear [spare_gate nor2_1 $near_gather [dict create A $gather B [dict get $q_n 30]] eco_read_clear_clear]
-  set clear_root [spare_gate or2_1 $near_gather [dict create A $gather B [dict get $q_n 30]] eco_read_clear_clear_n]
+  set clear_gate [spare_gate nor2_1 $near_gather [dict create A $gather B [dict get $q_n 30]] eco_read_clear_clear_gate]
+  set clear_n_gate [spare_gate or2_1 $near_gather [dict create A $gather B [dict get $q_n 30]] eco_read_clear_clear_n_gate]
 }
+set clear [spare_gate buf_4 $near_gather [dict create A $clear_gate] eco_read_clear_clear]
+set clear_root [spare_gate buf_4 $near_gather [dict create A $clear_n_gate] eco_read_clear_clear_n]
 puts "read_clear: the clear is taken from [$gather getName], [expr {$gather_polarity ? "the gather" : "its complement"}]"
 
 # Counters
@@ -274,6 +305,8 @@ dict for {counter gate} $counter_gates {
 }
 
 # Split the counter bits into quarters by place, one buffer each
+# Each AND gate sits nearer the gate that makes its bit than the register,
+# since those gates are small and the spare's input is their load.
 set counter_bits [lsort -command {apply {{a b} {
   lassign [centre [lindex $a 2]] ax ay
   lassign [centre [lindex $b 2]] bx by
@@ -293,7 +326,11 @@ for {set part 0} {$part < 4} {incr part} {
   set clear_n [spare_gate buf_4 $middle [dict create A $clear_root] eco_read_clear_clear_n$part]
   foreach entry $bits {
     lassign $entry counter bit flop
-    set kept [spare_gate and2_1 [centre $flop] [dict create A [pin_net $flop D] B $clear_n] eco_read_clear_${counter}_bit$bit]
+    set sum [pin_net $flop D]
+    lassign [centre $flop] flop_x flop_y
+    lassign [centre [[$sum getFirstOutput] getInst]] driver_x driver_y
+    set near_driver [list [expr {(2 * $driver_x + $flop_x) / 3}] [expr {(2 * $driver_y + $flop_y) / 3}]]
+    set kept [spare_gate and2_1 $near_driver [dict create A $sum B $clear_n] eco_read_clear_${counter}_bit$bit]
     move_pin [$flop findITerm D] $kept
   }
 }

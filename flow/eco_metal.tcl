@@ -130,12 +130,13 @@ foreach scene $::scenes {
 report_checks -path_delay max -through [get_nets eco_read_clear_*] -group_path_count 5 -fields {slew cap fanout} > $::env(REPORTS)/eco_metal_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/eco_metal_electrical.rpt
 report_limit_violations
+set limits [limit_violations]
 
 # Save the layout, a flat netlist without the physical cells, and SPEF
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
 write_verilog -remove_cells $physical_cells $::env(OUTPUT).v
-if {$faults || $violations || $antennas || $wiring} {
-  puts "eco_metal: ERROR: the change is not metal-only or not routed clean"
+if {$faults || $violations || $antennas || $wiring || $limits} {
+  puts "eco_metal: ERROR: the change is not metal-only, not routed clean or over a slew, load or fanout limit"
   exit 1
 }
