@@ -278,3 +278,15 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - clock_skew_1_2.rst
+   * - release 1.2 development: whole sign-offs of the frozen layout, the
+       kit-update ECO and the metal ECO (record fails on 1.1's figures;
+       metal ECO over the slew limit on 40 pins)
+     - ba814c5
+     - sign-off, all three
+     - +0.500 / +0.056 / +0.056
+     - 0
+     - +0.121 / +0.120 / +0.120
+     - 
+     - 0
+     - 0.925 / 0.960 / 0.960
+     - signoff_1_2_dev.rst
