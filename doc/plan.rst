@@ -805,7 +805,7 @@ two-input AND gates, all within 150 um of the counters.
 Spare cells
 ^^^^^^^^^^^
 
-The spares are added after global placement, in tiles of 22 cells and a
+The spares are added after global placement, in tiles of 23 cells and a
 tie cell:
 
 .. list-table::
@@ -827,8 +827,8 @@ tie cell:
      - 2
      - inversions
    * - ``buf_4``
-     - 1
-     - fan-out of a new control net
+     - 2
+     - a new net's long wire or fan-out
    * - ``mux2_1``
      - 2
      - a register's new source
@@ -842,12 +842,19 @@ tie cell:
 The late changes expected in such a block fall in the control units:
 management, admission, push-out, dequeue and the east port. Read and clear
 needs 63 AND gates near the management counters, so 12 tiles (72 AND
-gates) sit around those counters, and 2 tiles at the command register for
-the opcode decode. Each of the other four units has 4 tiles around its
-registers, enough for a change of a few dozen gates each. A further 28
-tiles lie on a 300 um grid in three rows across the logic band, so that a
-spare is within about 150 um of any logic. That gives 58 tiles, 1,276
-spare cells and 58 tie cells, about 1.5% of the layout's standard cells
+gates) sit among those counters, and 2 tiles at the command register for
+the opcode decode. Each of the other four units has 4 tiles among its
+cells, enough for a change of a few dozen gates each. A group's cells are
+split into as many clusters as it has tiles (k-means), and each tile sits
+at its cluster's centre, snapped to a 30 by 16 um grid so that no two
+tiles overlap: the counters span about 200 by 80 um, and a tile centred
+on their mean left the AND gates at the ends of the span 80 to 100 um
+from the gates that make their bits, too far for those small gates' slew.
+Each tile has two ``buf_4``, so that a new gate whose loads lie far away
+drives them through a buffer beside it. A further 28 tiles lie on a
+300 um grid in three rows across the logic band, so that a spare is
+within about 150 um of any logic. That gives 58 tiles, 1,334 spare cells
+and 58 tie cells (10,595 um2), about 1.5% of the layout's standard cells
 and 1% of their area. No spare is a cell that the kit
 update bans, so the kit-update ECO leaves every spare in place.
 

@@ -13,18 +13,20 @@ set spare_tile {
   sky130_fd_sc_hd__or2_1 2
   sky130_fd_sc_hd__xor2_1 1
   sky130_fd_sc_hd__inv_2 2
-  sky130_fd_sc_hd__buf_4 1
+  sky130_fd_sc_hd__buf_4 2
   sky130_fd_sc_hd__mux2_1 2
   sky130_fd_sc_hd__a21oi_1 1
   sky130_fd_sc_hd__o21ai_1 1
   sky130_fd_sc_hd__dfrtp_1 2
 }
 
-# Tiles near the control units, centred on the registers named
+# Tiles near the control units, spread over the cells named
 # The management unit's share is sized for the read-and-clear change of
 # release 1.2 (about 63 two-input AND gates on the event counters' inputs,
 # and an opcode decode at the command register), the others for a change
-# of a few dozen gates each.
+# of a few dozen gates each. Each group's cells are split into as many
+# clusters as it has tiles, and a tile sits at each cluster's centre, so
+# that the gates lie beside the registers that a change would gate.
 set spare_groups {
   mgmt {u_mgmt.dropped_q* u_mgmt.pushed_out_q*} 12
   command {u_mgmt.command_q*} 2
@@ -33,7 +35,8 @@ set spare_groups {
   dequeue {u_dequeue.*} 4
   east {u_east_out.*} 4
 }
-set spare_group_pitch {40 30}
+# Tile centres snap to a grid of this pitch, so that tiles do not overlap
+set spare_group_pitch {30 16}
 
 # Tiles everywhere else, on a grid over the logic band
 set spare_grid_pitch 300
@@ -83,49 +86,118 @@ proc spare_place_free {x y} {
   return 1
 }
 
-# Centre each group on its registers, and take the nearest free points
-set centres {}
-foreach {group patterns count} $spare_groups {
+# Split points into clusters, k-means from an even split by x
+proc spare_clusters {points count} {
+  set points [lsort -integer -index 0 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    set part [lrange $points [expr {$k * [llength $points] / $count}] [expr {($k + 1) * [llength $points] / $count - 1}]]
+    lappend centres [spare_mean $part]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance 1e30
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset members $best [linsert [lindex $members $best] end $point]
+    }
+    set moved {}
+    for {set k 0} {$k < $count} {incr k} {
+      if {[llength [lindex $members $k]]} {
+        lappend moved [spare_mean [lindex $members $k]]
+      } else {
+        lappend moved [lindex $centres $k]
+      }
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  set sizes {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend sizes [list [lindex $centres $k] [llength [lindex $members $k]]]
+  }
+  return $sizes
+}
+proc spare_mean {points} {
   set sum_x 0
   set sum_y 0
-  set found 0
+  foreach point $points {
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Place each group's tiles at its clusters, on the nearest free grid point
+set centres {}
+proc spare_overlaps {x y pitch_x pitch_y} {
+  foreach centre $::centres {
+    if {abs([lindex $centre 1] - $x) < $pitch_x && abs([lindex $centre 2] - $y) < $pitch_y} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach {group patterns count} $spare_groups {
+  set points {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set box [$inst getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-        incr found
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         break
       }
     }
   }
-  if {$found == 0} {
-    error "spares: no instance matches the group $group ($patterns)"
+  if {[llength $points] < $count} {
+    error "spares: [llength $points] instances match the group $group ($patterns), fewer than its $count tiles"
   }
-  set centre_x [expr {$sum_x / $found}]
-  set centre_y [expr {$sum_y / $found}]
+  lassign [spare_mean $points] centre_x centre_y
   lassign $spare_group_pitch pitch_x pitch_y
-  set candidates {}
-  for {set i -4} {$i <= 4} {incr i} {
-    for {set j -4} {$j <= 4} {incr j} {
-      set x [expr {$centre_x + round($i * $pitch_x * $dbu)}]
-      set y [expr {$centre_y + round($j * $pitch_y * $dbu)}]
-      if {[spare_place_free $x $y]} {
-        lappend candidates [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $x $y]
+  set pitch_x [expr {round($pitch_x * $dbu)}]
+  set pitch_y [expr {round($pitch_y * $dbu)}]
+  # Largest clusters first, so that they get the points nearest them
+  foreach cluster [lsort -integer -decreasing -index 1 [spare_clusters $points $count]] {
+    lassign [lindex $cluster 0] x y
+    set i0 [expr {round(double($x - $centre_x) / $pitch_x)}]
+    set j0 [expr {round(double($y - $centre_y) / $pitch_y)}]
+    set best ""
+    set best_distance 1e30
+    for {set i [expr {$i0 - 6}]} {$i <= $i0 + 6} {incr i} {
+      for {set j [expr {$j0 - 6}]} {$j <= $j0 + 6} {incr j} {
+        set px [expr {$centre_x + $i * $pitch_x}]
+        set py [expr {$centre_y + $j * $pitch_y}]
+        if {![spare_place_free $px $py] || [spare_overlaps $px $py $pitch_x $pitch_y]} {
+          continue
+        }
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$distance < $best_distance} {
+          set best [list $i $j $px $py]
+          set best_distance $distance
+        }
       }
     }
+    if {$best eq ""} {
+      error "spares: no free point near a cluster of the group $group"
+    }
+    lassign $best i j px py
+    lappend centres [list $group $px $py]
+    puts [format "spares: %-8s tile at (%.1f, %.1f) for %d cells, %.1f um from their centre" $group \
+      [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] [lindex $cluster 1] [expr {$best_distance / $dbu}]]
   }
-  set candidates [lsort -real -index 0 $candidates]
-  if {[llength $candidates] < $count} {
-    error "spares: only [llength $candidates] free points for the group $group"
-  }
-  foreach candidate [lrange $candidates 0 [expr {$count - 1}]] {
-    lappend centres [list $group [lindex $candidate 1] [lindex $candidate 2]]
-  }
-  puts [format "spares: %-8s %2d tiles around (%.1f, %.1f) from %d registers" $group $count \
-    [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] $found]
 }
 
 # Lay the grid, away from the groups
