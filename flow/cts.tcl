@@ -470,8 +470,18 @@ foreach tap $taps {
 # corner exceeds the lead. Builder cells left without sinks are removed,
 # and hold repair below covers the rest. Sign-off leaves macro clock pins
 # out of its skew figures.
+# A net taken must have its driver within sram_read_reach of the pin, and
+# takes one such SRAM pin only, so that the branches it gains stay short
+# enough for the slew limit: three read clocks moved onto one tap's output
+# net, 800 to 1,200 um from its driver, read up to 1.25 ns of slew after
+# routing.
 set sram_read_lead 0.30
 set sram_read_slack 1.0
+set sram_read_reach 300
+set sram_read_nets {}
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 proc same_sense_nets {iterm} {
   set nets {}
   set inverted 0
@@ -542,12 +552,22 @@ foreach inst $srams {
       continue
     }
     set best [$iterm getNet]
+    lassign [centre_of [$iterm getBBox]] pin_x pin_y
     foreach net [same_sense_nets $iterm] {
       set arrival [net_arrival $net]
-      if {$arrival ne "" && abs($arrival - $aim) < abs([net_arrival $best] - $aim)} {
+      set driver [net_driver $net]
+      if {$arrival eq "" || $driver eq "NULL" || [dict exists $sram_read_nets [$net getName]]} {
+        continue
+      }
+      lassign [centre_of [$driver getBBox]] driver_x driver_y
+      if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $sram_read_reach * $dbu} {
+        continue
+      }
+      if {abs($arrival - $aim) < abs([net_arrival $best] - $aim)} {
         set best $net
       }
     }
+    dict set sram_read_nets [$best getName] 1
     set old [$iterm getNet]
     set old_name [$old getName]
     if {$best ne $old} {
