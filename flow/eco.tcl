@@ -49,11 +49,35 @@ puts "eco: $short endpoints within the setup margin of [format %.2f $setup_margi
 # about 0.4 ns. The repair extracts with the maximum rules alone, so hold
 # at the fast corner is read slightly optimistic there; the hold margin
 # covers that until the layout is extracted again at both corners below.
+# Fill and decap are taken out first: with them the rows are full, and the
+# repair could neither size up nor buffer (it read the core 98.3% full and
+# left 205 endpoints short of the margin). The rows are filled again after
+# it, and routed again if a fill cell crowds a wire.
 if {$failing || $short} {
+  set removed_fill 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+      incr removed_fill
+    }
+  }
+  puts "eco: $removed_fill fill and decap cells taken out for the repair"
+  # The repair stopped short of the margin with its default price of area
+  # (1% of the period judged worth 2.4% of area); the layout is 60% full,
+  # so area is priced as in the kit-update ECO.
+  set_opt_config -area_per_period 20
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_max] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -route_args [list -output_drc $::env(REPORTS)/eco_drc.rpt]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement $fill_cells
   global_connect
+  check_placement -verbose
+  detailed_route -check_only -output_drc $::env(REPORTS)/eco_drc.rpt
+  if {[detailed_route_num_drvs]} {
+    puts "eco: fill: [detailed_route_num_drvs] router violations, routing again"
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  }
   extract_scenes $::env(OUTPUT)
 }
 
