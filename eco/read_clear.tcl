@@ -228,41 +228,29 @@ foreach bit {28 29 30} {
   }
 }
 
-# Take each register bit through a buffer beside its register
-# The registers are small flops, and the new gates would load their
-# outputs with long wires.
-set q_buffered {}
-foreach bit {28 29 30 31} {
-  dict set q_buffered $bit [spare_gate buf_4 [centre [dict get $opcode $bit]] [dict create A [dict get $q $bit]] eco_read_clear_q$bit]
-}
+# Decode beside the command register
+# The decode gates sit at the register's spares, on short wires from its
+# outputs, and a buffer beside each decoded bit drives the long wire to its
+# decoders. Bit 30 also reaches the clear at the gather, through a buffer
+# of its own.
 set q_n {}
 foreach bit {28 29 30} {
-  dict set q_n $bit [spare_gate inv_2 $near_opcode [dict create A [dict get $q_buffered $bit]] eco_read_clear_q${bit}_n]
+  dict set q_n $bit [spare_gate inv_2 [centre [dict get $opcode $bit]] [dict create A [dict get $q $bit]] eco_read_clear_q${bit}_n]
 }
-set high_zero [spare_gate nor2_1 $near_opcode [dict create A [dict get $q_buffered 31] B [dict get $q_buffered 29]] eco_read_clear_q31_q29_zero]
-set upper_zero [spare_gate nor2_1 $near_opcode [dict create A [dict get $q_buffered 31] B [dict get $q_buffered 28]] eco_read_clear_q31_q28_zero]
-set four_28 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q_buffered 30] B $high_zero] eco_read_clear_four_not28]
-set four_29 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q_buffered 30] B $upper_zero] eco_read_clear_four_not29]
-
-# Put each bit's last gate among its decoders
-proc load_centre {loads} {
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [centre [$load getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-}
-set seen [dict create \
-  30 [spare_gate a21oi_1 [load_centre [dict get $decoders 30]] [dict create A1 $high_zero A2 [dict get $q_n 28] B1 [dict get $q_n 30]] eco_read_clear_opcode30] \
-  29 [spare_gate nand2_1 [load_centre [dict get $decoders 29]] [dict create A [dict get $q_n 29] B $four_29] eco_read_clear_opcode29] \
-  28 [spare_gate nand2_1 [load_centre [dict get $decoders 28]] [dict create A [dict get $q_n 28] B $four_28] eco_read_clear_opcode28]]
+set high_zero [spare_gate nor2_1 $near_opcode [dict create A [dict get $q 31] B [dict get $q 29]] eco_read_clear_q31_q29_zero]
+set upper_zero [spare_gate nor2_1 $near_opcode [dict create A [dict get $q 31] B [dict get $q 28]] eco_read_clear_q31_q28_zero]
+set four_28 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q 30] B $high_zero] eco_read_clear_four_not28]
+set four_29 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q 30] B $upper_zero] eco_read_clear_four_not29]
+set decoded [dict create \
+  30 [spare_gate a21oi_1 $near_opcode [dict create A1 $high_zero A2 [dict get $q_n 28] B1 [dict get $q_n 30]] eco_read_clear_opcode30_gate] \
+  29 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q_n 29] B $four_29] eco_read_clear_opcode29_gate] \
+  28 [spare_gate nand2_1 $near_opcode [dict create A [dict get $q_n 28] B $four_28] eco_read_clear_opcode28_gate]]
+set q30_buffered [spare_gate buf_4 [centre [dict get $opcode 30]] [dict create A [dict get $q 30]] eco_read_clear_q30]
 set decoders_moved 0
-dict for {bit net} $seen {
+dict for {bit gate} $decoded {
+  set seen [spare_gate buf_4 $near_opcode [dict create A $gate] eco_read_clear_opcode$bit]
   foreach load [dict get $decoders $bit] {
-    move_pin $load $net
+    move_pin $load $seen
     incr decoders_moved
   }
 }
@@ -274,17 +262,71 @@ puts "read_clear: $decoders_moved decoder pins of opcode bits 28 to 30 moved to 
 # the response registers, so the clear is taken from the chain's source.
 # Both go through a buffer beside them, which takes the long wires to the
 # counters.
-lassign [chain_source [pin_net $gather_gate GATE]] gather gather_polarity
-set near_gather [centre [[$gather getFirstOutput] getInst]]
-if {$gather_polarity} {
-  set clear_gate [spare_gate and2_1 $near_gather [dict create A $gather B [dict get $q_buffered 30]] eco_read_clear_clear_gate]
-  set clear_n_gate [spare_gate nand2_1 $near_gather [dict create A $gather B [dict get $q_buffered 30]] eco_read_clear_clear_n_gate]
-} else {
-  set clear_gate [spare_gate nor2_1 $near_gather [dict create A $gather B [dict get $q_n 30]] eco_read_clear_clear_gate]
-  set clear_n_gate [spare_gate or2_1 $near_gather [dict create A $gather B [dict get $q_n 30]] eco_read_clear_clear_n_gate]
+# Any net of the chain serves: the one whose driver lies nearest to a free
+# spare of the gate needed is taken, since the chain's source has no spare
+# tile within 70 um and a small gate there read 0.61 ns of slew.
+lassign [chain_source [pin_net $gather_gate GATE]] gather_source source_polarity
+proc chain_nets {net polarity} {
+  set nets [list [list $net $polarity]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[regexp {__(buf|bufbuf|clkbuf)_} $name]} {
+      set inverted 0
+    } elseif {[regexp {__(inv|clkinv)_} $name]} {
+      set inverted 1
+    } else {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend nets {*}[chain_nets [$out getNet] [expr {$inverted ? !$polarity : $polarity}]]
+      }
+    }
+  }
+  return $nets
 }
-set clear [spare_gate buf_4 $near_gather [dict create A $clear_gate] eco_read_clear_clear]
-set clear_root [spare_gate buf_4 $near_gather [dict create A $clear_n_gate] eco_read_clear_clear_n]
+proc nearest_spare {kind point} {
+  lassign $point x y
+  set best 1e30
+  foreach inst [dict get $::spare_pool sky130_fd_sc_hd__$kind] {
+    lassign [centre $inst] spare_x spare_y
+    set best [expr {min($best, abs($spare_x - $x) + abs($spare_y - $y))}]
+  }
+  return $best
+}
+set best_distance 1e30
+foreach entry [chain_nets $gather_source $source_polarity] {
+  lassign $entry net polarity
+  set point [centre [[$net getFirstOutput] getInst]]
+  set distance [nearest_spare [expr {$polarity ? "and2_1" : "or2_1"}] $point]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    set gather $net
+    set gather_polarity $polarity
+    set near_gather $point
+  }
+}
+puts [format "read_clear: the clear's gate is %.1f um from its chain net" [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+# The gather's source is a small gate, so it drives one new gate only,
+# with a buffered output stage (AND or OR), and the other sense of the
+# clear is made beside it; a NOR gate there read 0.60 ns of slew.
+if {$gather_polarity} {
+  set clear_gate [spare_gate and2_1 $near_gather [dict create A $gather B $q30_buffered] eco_read_clear_clear_gate]
+  set clear_n_gate [spare_gate inv_2 [centre [[$clear_gate getFirstOutput] getInst]] [dict create A $clear_gate] eco_read_clear_clear_n_gate]
+} else {
+  set q30_n [spare_gate inv_2 $near_gather [dict create A $q30_buffered] eco_read_clear_q30_n_gather]
+  set clear_n_gate [spare_gate or2_1 $near_gather [dict create A $gather B $q30_n] eco_read_clear_clear_n_gate]
+  set clear_gate [spare_gate inv_2 [centre [[$clear_n_gate getFirstOutput] getInst]] [dict create A $clear_n_gate] eco_read_clear_clear_gate]
+}
+set clear [spare_gate buf_4 [centre [[$clear_gate getFirstOutput] getInst]] [dict create A $clear_gate] eco_read_clear_clear]
+set clear_root [spare_gate buf_4 [centre [[$clear_n_gate getFirstOutput] getInst]] [dict create A $clear_n_gate] eco_read_clear_clear_n]
 puts "read_clear: the clear is taken from [$gather getName], [expr {$gather_polarity ? "the gather" : "its complement"}]"
 
 # Counters
@@ -304,12 +346,88 @@ dict for {counter gate} $counter_gates {
   }
 }
 
-# Split the counter bits into quarters by place, one buffer each
-# Each AND gate sits nearer the gate that makes its bit than the register,
-# since those gates are small and the spare's input is their load.
+# Give each counter bit an AND gate
+# Each gate should sit nearer the gate that makes its bit than the
+# register, since those gates are small and the spare's input is their
+# load. The pairs of bit and free AND spare are taken shortest first, so
+# that no bit takes a spare that a bit with no other near spare needs.
+set targets {}
+foreach entry $counter_bits {
+  lassign $entry counter bit flop
+  lassign [centre $flop] flop_x flop_y
+  lassign [centre [[[pin_net $flop D] getFirstOutput] getInst]] driver_x driver_y
+  dict set targets "$counter $bit" [list [expr {(2 * $driver_x + $flop_x) / 3}] [expr {(2 * $driver_y + $flop_y) / 3}]]
+}
+# The pairs are matched so that the longest distance is the least that
+# allows every bit a gate (a search over the distances, with augmenting
+# paths for each), and each bit tries its nearest spares first.
+set ands [dict get $::spare_pool sky130_fd_sc_hd__and2_1]
+set choices {}
+set distances {}
+dict for {key point} $targets {
+  lassign $point x y
+  set list {}
+  foreach spare $ands {
+    lassign [centre $spare] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    lappend list [list $distance $spare]
+    lappend distances $distance
+  }
+  dict set choices $key [lsort -integer -index 0 $list]
+}
+proc augment {key limit} {
+  foreach choice [dict get $::choices $key] {
+    lassign $choice distance spare
+    if {$distance > $limit} {
+      return 0
+    }
+    if {[dict exists $::visited $spare]} {
+      continue
+    }
+    dict set ::visited $spare 1
+    if {![dict exists $::owner $spare] || [augment [dict get $::owner $spare] $limit]} {
+      dict set ::owner $spare $key
+      return 1
+    }
+  }
+  return 0
+}
+proc match_within {limit} {
+  set ::owner {}
+  foreach key [dict keys $::targets] {
+    set ::visited {}
+    if {![augment $key $limit]} {
+      return 0
+    }
+  }
+  return 1
+}
+set distances [lsort -integer -unique $distances]
+set low 0
+set high [expr {[llength $distances] - 1}]
+if {![match_within [lindex $distances $high]]} {
+  error "read_clear: too few AND spares for [dict size $targets] counter bits"
+}
+while {$low < $high} {
+  set middle [expr {($low + $high) / 2}]
+  if {[match_within [lindex $distances $middle]]} {
+    set high $middle
+  } else {
+    set low [expr {$middle + 1}]
+  }
+}
+match_within [lindex $distances $low]
+set assigned {}
+dict for {spare key} $::owner {
+  dict set assigned $key $spare
+}
+puts [format "read_clear: counter bits matched to AND spares within %.1f um of their aims" \
+  [expr {[lindex $distances $low] / double([$block getDbUnitsPerMicron])}]]
+
+# Split the AND gates into quarters by place, one buffer each for the clear
 set counter_bits [lsort -command {apply {{a b} {
-  lassign [centre [lindex $a 2]] ax ay
-  lassign [centre [lindex $b 2]] bx by
+  lassign [centre [dict get $::assigned "[lindex $a 0] [lindex $a 1]"]] ax ay
+  lassign [centre [dict get $::assigned "[lindex $b 0] [lindex $b 1]"]] bx by
   expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
 }}} $counter_bits]
 set quarter [expr {([llength $counter_bits] + 3) / 4}]
@@ -318,7 +436,7 @@ for {set part 0} {$part < 4} {incr part} {
   set sum_x 0
   set sum_y 0
   foreach entry $bits {
-    lassign [centre [lindex $entry 2]] x y
+    lassign [centre [dict get $assigned "[lindex $entry 0] [lindex $entry 1]"]] x y
     incr sum_x $x
     incr sum_y $y
   }
@@ -326,11 +444,11 @@ for {set part 0} {$part < 4} {incr part} {
   set clear_n [spare_gate buf_4 $middle [dict create A $clear_root] eco_read_clear_clear_n$part]
   foreach entry $bits {
     lassign $entry counter bit flop
-    set sum [pin_net $flop D]
-    lassign [centre $flop] flop_x flop_y
-    lassign [centre [[$sum getFirstOutput] getInst]] driver_x driver_y
-    set near_driver [list [expr {(2 * $driver_x + $flop_x) / 3}] [expr {(2 * $driver_y + $flop_y) / 3}]]
-    set kept [spare_gate and2_1 $near_driver [dict create A $sum B $clear_n] eco_read_clear_${counter}_bit$bit]
+    set kept [spare_gate and2_1 [centre [dict get $assigned "$counter $bit"]] [dict create A [pin_net $flop D] B $clear_n] eco_read_clear_${counter}_bit$bit]
+    # The report gives the gate's distance from its aim, not from itself
+    lassign [centre [dict get $assigned "$counter $bit"]] spare_x spare_y
+    lassign [dict get $targets "$counter $bit"] x y
+    lset ::spares_used end 2 [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double([$block getDbUnitsPerMicron])}]
     move_pin [$flop findITerm D] $kept
   }
 }
