@@ -290,3 +290,15 @@ Each run has a record of its own in this folder.
      - 0
      - 0.925 / 0.960 / 0.960
      - signoff_1_2_dev.rst
+   * - release 1.2 development: spares clustered at their units' cells,
+       SRAM read clocks kept near their nets' drivers, routed-layout
+       repair with room; metal ECO within every limit
+     - 6a3d7ce
+     - kit-update ECO and metal ECO, flow's timing
+     - +0.287 (frozen) / +0.059 (kit-update ECO) / +0.059 (metal ECO)
+     - 0
+     - +0.151 / +0.148 / +0.148 (fast)
+     - 
+     - 0 (router)
+     - 
+     - metal_eco.rst

@@ -133,3 +133,109 @@ removed or moved and no router, antenna or wiring fault. ``make
 metal-check`` passed: equivalence with the patched RTL, no banned cell,
 scan shift through the 16 chains, the four-state check, and the worst SRAM
 read at +0.385 ns in the project's script. A spare flop was not needed.
+
+The slew limit
+--------------
+
+The whole sign-off of the ba814c5 build failed the metal ECO's
+``electrical`` check on 40 pins (runs/signoff_1_2_dev.rst). Placing the
+counters' AND gates nearer the gates that make their bits, and buffers on
+the opcode bits and the clear, left 30 pins in the stage's own count
+(worst 0.86 ns). Read from the stage's slew report and the spares it took,
+three causes remained:
+
+* the 12 management tiles sat on a 40 by 30 um grid round the counters'
+  mean, while the 64 counter registers span about 200 by 80 um: bits at
+  the span's ends took AND spares 50 to 80 um away, and their small adder
+  gates (``xnor2_1``, ``o21a_1``, ``nor2_1``) then drove those wires;
+* the decoded opcode bits came from a ``nand2_1`` or an ``a21oi_1``
+  placed at the centre of decoders up to 70 um apart;
+* the source of the gather's buffer chain, a small gate with no spare
+  tile within 70 um, drove the clear's two gates in two tiles.
+
+The changes, each made to the file that owns the cause:
+
+* ``flow/spares.tcl``: each group's cells are split into as many k-means
+  clusters as the group has tiles, and each tile sits at its cluster's
+  centre, snapped to a 30 by 16 um grid so that tiles do not overlap; each
+  tile holds two ``buf_4`` (58 tiles, 1,334 spares, 58 tie cells);
+* ``eco/read_clear.tcl``: the decode is built beside the command register
+  and a ``buf_4`` beside it drives each decoded bit's decoders; counter
+  bits are matched to AND spares so that the longest distance from a
+  gate's aim is the least possible (a search over distances with
+  augmenting paths), 25.4 um here; the clear is taken from the net of the
+  gather's chain whose driver is nearest a free spare of the gate needed
+  (5.7 um), through one ``or2_1``, and its other sense is made by an
+  ``inv_2`` beside it, each sense then through a ``buf_4``.
+
+The rebuilt base needed two flow fixes before its kit-update ECO met
+setup again; both are in the plan (Timing of the ECOs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Frozen layout, flow's setup
+     - Kit-update ECO, setup
+     - Flow's slew and load pins
+   * - clustered spares, tree as at ba814c5
+     - not read
+     - -0.023 ns, 1 endpoint
+     - 3 SRAM read clocks at 1.20 to 1.25 ns: the tree step had moved them
+       onto one tap's output net, 800 to 1,200 um from its driver
+   * - read clock moved only to a net whose driver is within 300 um and
+       that takes no other SRAM
+     - +0.285 ns
+     - -0.186 ns, 3 comparison tree gate enables
+     - 0
+   * - routed-layout repair with fill and decap taken out first (it had
+       read the rows 98.3% full and left 205 endpoints short of its
+       0.5 ns margin)
+     - +0.271 ns
+     - -0.015 ns, 1 endpoint
+     - 0
+   * - and area priced as in the kit-update ECO (``set_opt_config
+       -area_per_period 20``)
+     - +0.287 ns
+     - +0.059 ns
+     - 0
+
+On that base (the flow files of bf80fe2) the metal ECO's stage runs were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Stage's slew pins
+     - Worst
+   * - decode and ``buf_4`` at the register, AND spares taken shortest
+       pair first, clear from the chain's source through a NOR and an OR
+     - 6
+     - 0.77 ns: the chain's source driving the NOR and the OR, 72 and 82 um
+       away in two tiles; one AND spare 40 um from its aim, 0.58 ns
+   * - AND spares by least longest distance, clear's complement from an
+       inverter after the NOR
+     - 3
+     - 0.60 ns at the ``nor2_1``'s own output
+   * - an OR in place of the NOR, the clear from an inverter after it
+     - 6
+     - 0.61 ns: the chain's source to the OR 82 um away
+   * - the clear from the chain's net nearest a free OR spare
+     - 0
+     - none
+
+With the last netlist (eco/read_clear.tcl at 6a3d7ce) the stage took 88
+spares (63 ``and2``, 10 ``buf_4``, 4 ``nand2``, 4 ``inv_2``, 2 ``mux2``,
+2 ``nor2``, 2 ``or2``, 1 ``a21oi``), the farthest a decode ``nand2`` 60.2 um
+from its loads, and routed 173 nets, the longest the inverted clear at
+196.2 um, with no cell added, removed or moved, no router, antenna or
+wiring fault and no slew, load or fanout fault. Its timing: setup +0.059
+ns and hold +0.148 ns, the kit-update layout's own worst paths. ``make
+metal-check`` passed: equivalence with the patched RTL, no banned cell,
+scan shift through the 16 chains, the four-state check, and the worst SRAM
+read at +0.147 ns in the project's script. The other wiring is not held:
+on the ba814c5 build the router moved neighbouring wires on met1 to met4
+(a 213 um net, not one of the ECO's, came back 258 um long), which the
+frozen check allows; the signoff notes' way of holding them (the other
+nets made special in a scratch session from the DEF, and the new wiring
+spliced back) was not tried.
