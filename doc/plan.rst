@@ -886,7 +886,17 @@ slow extraction rules, which cut the sign-off's skew from 0.374 to
 0.328 ns. Evened taps took away the early clock that the west SRAMs' read
 ports had by accident, so each SRAM read port whose reads have less than
 1 ns of setup is moved to a tree net 0.3 ns ahead of the taps' mean, where
-the hold into that port allows it (runs/clock_skew_1_2.rst).
+the hold into that port allows it (runs/clock_skew_1_2.rst). Such a net's
+driver must lie within 300 um of the pin, and a net takes one such pin
+only: on the base with clustered spares, three read clocks went to one
+tap's output net 800 to 1,200 um away and broke the slew limit by 0.75 ns
+(runs/metal_eco.rst).
+
+The frozen flow's last stage repairs the routed layout to a 0.5 ns setup
+margin, kept for the kit-update ECO. It takes fill and decap out first
+and prices area as the kit-update ECO does; with full rows it had left 205
+endpoints short of the margin, and the kit-update ECO of that base missed
+setup on the comparison tree's gate enables (runs/metal_eco.rst).
 
 The reset, scan enable and test enable nets are still buffered by repair.
 Held buffer trees from their drivers cut the core reset from 26 buffers to
