@@ -302,3 +302,14 @@ Each run has a record of its own in this folder.
      - 0 (router)
      - 
      - metal_eco.rst
+   * - release 1.2: clean ``make signoff`` (SIGNOFF PASS for the frozen
+       layout, the kit-update ECO and the metal ECO)
+     - 73b0566
+     - sign-off, all three
+     - +0.270 / +0.060 / +0.060
+     - 0
+     - +0.146 / +0.148 / +0.148
+     - 
+     - 0
+     - 0.922 / 0.956 / 0.956
+     - release_1_2.rst
