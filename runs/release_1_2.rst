@@ -134,3 +134,32 @@ reach rule), and the latest sinks sit beside an SRAM whose read clock
 stayed on their leaf; that the leaf's SRAM pin makes them late is a
 reading of the sink list, not a measured cause. Skew is not one of the
 specification's limits; port skew and clock slew are, and both pass.
+
+make release
+------------
+
+``make release`` ran in the same clone and build after the clean ``make
+signoff``, from 16:24:31 UTC, with the recorded figures committed
+(the tree at 472f715), partly beside a run of the CI on another clone. It
+runs ``signoff run --release`` on the three configurations, one after the
+other. The release bars passed on the first two, every recorded figure
+repeated::
+
+    signoff run signoff/dharana_qm.toml --release -j 8 --out build/signoff/release
+    PASS  drc          3 of 3 items passed, 2539 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dharana_qm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/dharana_qm_eco.toml --release -j 8 --out build/signoff/release-eco
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dharana_qm-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The third, on the metal ECO, passed too, and ``make release`` exited 0 at 18:19:12 UTC::
+
+    signoff run signoff/dharana_qm_metal.toml --release -j 8 --out build/signoff/release-metal
+    PASS  drc          3 of 3 items passed, 2209 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dharana_qm-metal: 31 passed; not applicable: rebuilt, levels, faults
