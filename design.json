@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": 9.0,
+      "target_ns": 9.0
     },
     {
       "port": "clk_line",

@@ -16,7 +16,8 @@ if {$mode eq "shift"} {
   set core_period 40.0
   set line_period 40.0
 } else {
-  set core_period 10.0
+  # Release 1.3's speed grade: 111.1 MHz on the core clock
+  set core_period 9.0
   set line_period 12.86
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -112,9 +113,16 @@ if {$mode eq "shift"} {
 # Only the Gray cell pointers (into qm_sync first stages) and the cell buffer
 # that those pointers qualify pass between the two clocks. Bound each
 # direction to one core period, so that pointer bits cannot skew past a
-# synchronizer sample and buffer words settle before they are read.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_core]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_line]
+# synchronizer sample and buffer words settle before they are read. In
+# scan shift the bound stays at 10 ns, the longest that the specification
+# allows.
+if {$mode eq "shift"} {
+  set crossing_bound 10.0
+} else {
+  set crossing_bound $core_period
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_line]
 # The two clocks have no phase relation, so a hold check between them is
 # meaningless. The synchronizers and the pointer qualification keep the data
 # stable instead.
@@ -124,8 +132,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_line]
 # Asynchronous resets
 # Each reset is asserted asynchronously and released through a two-flop
 # synchronizer in its domain (and passed straight through in test mode).
-# Bound the path from the pin to one core period and drop its hold check,
-# because the pin has no clock.
+# Bound the path from the pin to 10 ns, the specification's longest bound,
+# and drop its hold check, because the pin has no clock.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_line_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_line_n}]
 

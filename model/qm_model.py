@@ -28,6 +28,7 @@ EAST_BACKLOG = 2
 OPCODE_THRESHOLD = 1
 OPCODE_CONTROL = 2
 OPCODE_READ = 3
+OPCODE_READ_CLEAR = 4
 RESPONSE_HEADER = 0x00000002
 
 CELL_TIME = schedule.CELL_TIME
@@ -183,6 +184,7 @@ class QueueManager:
 
         self.dropped = 0
         self.pushed_out = 0
+        self.sampled = (0, 0)
         self.control = 1
         self.cycle_count = 0
 
@@ -282,6 +284,9 @@ class QueueManager:
             self.init_left -= 1
             self._advance(count_phase=False)
             return
+
+        # Hold the counters as they stand before this cycle's events
+        self.sampled = (self.dropped, self.pushed_out)
 
         if self.phase == 0:
             self._take_from_crossing()
@@ -635,8 +640,15 @@ class QueueManager:
             self.state[circuit].threshold = value
         elif opcode == OPCODE_CONTROL:
             self.control = value & 1
-        elif opcode == OPCODE_READ:
+        elif opcode in (OPCODE_READ, OPCODE_READ_CLEAR):
             self.response = Cell(0, self.response_words(word))
+
+        # Clear what the response returns, so that an event of the sample
+        # cycle stays in the register
+        if opcode == OPCODE_READ_CLEAR:
+            dropped, pushed_out = self.sampled
+            self.dropped = (self.dropped - dropped) & WORD_MASK
+            self.pushed_out = (self.pushed_out - pushed_out) & WORD_MASK
 
     def response_words(self, command):
         circuit = command >> 15 & 0x1FF
@@ -649,8 +661,7 @@ class QueueManager:
         words.append((int(empty) << 31) | (int(state.mid_frame) << 30) | (int(state.discarding) << 29)
                      | (int(state.keep_eof) << 28) | (int(state.under_pushout) << 27)
                      | (int(state.partly_dequeued) << 26) | (int(tail_eof) << 25) | self.depth(circuit))
-        words.append(self.dropped)
-        words.append(self.pushed_out)
+        words += self.sampled
         words.append(self.free_count())
         words.append(self.control)
         words.append(self.cycle_count)

@@ -248,6 +248,7 @@ module dharana_qm #(
   logic [8:0]             pushout_depth_circuit;
   logic [12:0]            read_depth;
   logic [CIRCUITS*13-1:0] depth;
+  logic [CIRCUITS-1:0]    depth_updating;
   logic [8:0]             max_circuit;
   logic [12:0]            max_depth;
 
@@ -265,7 +266,8 @@ module dharana_qm #(
     .pushout_circuit (pushout_depth_circuit),
     .read_circuit    (state_read_circuit),
     .read_depth      (read_depth),
-    .depth           (depth)
+    .depth           (depth),
+    .updating        (depth_updating)
   );
 
   qm_max_tree #(
@@ -275,6 +277,7 @@ module dharana_qm #(
     .rst_n       (core_rst_n),
     .test_enable (test_enable),
     .depth       (depth),
+    .updating    (depth_updating),
     .max_circuit (max_circuit),
     .max_depth   (max_depth)
   );
@@ -294,7 +297,7 @@ module dharana_qm #(
   logic [31:0] link_read_data;
   logic        walk_valid;
   logic [11:0] walk_slot;
-  logic [31:0] walk_data;
+  logic [13:0] walk_entry;
 
   qm_link_mem u_link_mem (
     .clk           (clk_core),
@@ -313,7 +316,7 @@ module dharana_qm #(
     .read_data     (link_read_data),
     .walk_valid    (walk_valid),
     .walk_slot     (walk_slot),
-    .walk_data     (walk_data)
+    .walk_entry    (walk_entry)
   );
 
   // Free slots
@@ -534,7 +537,7 @@ module dharana_qm #(
     .state_write_data    (pushout_state_write_data),
     .walk_valid          (walk_valid),
     .walk_slot           (walk_slot),
-    .walk_data           (walk_data),
+    .walk_entry          (walk_entry),
     .push_valid          (walk_push_valid),
     .push_slot           (walk_push_slot),
     .depth_valid         (pushout_depth_valid),

@@ -14,7 +14,9 @@ module qm_depth #(
   input  logic [8:0]             pushout_circuit,
   input  logic [8:0]             read_circuit,
   output logic [12:0]            read_depth,
-  output logic [CIRCUITS*13-1:0] depth
+  output logic [CIRCUITS*13-1:0] depth,
+  // Counters that take an update at the next edge
+  output logic [CIRCUITS-1:0]    updating
 );
 
   localparam int GROUP_SIZE = 16;
@@ -76,6 +78,10 @@ module qm_depth #(
           logic [1:0]  change;
           logic [13:0] sum;
           logic [12:0] depth_q;
+          logic [12:0] depth_up;
+          logic [12:0] depth_down;
+          logic [12:0] depth_down_two;
+          logic [12:0] depth_next;
 
           assign increment = enqueue_hit_q && enqueue_offset_q == 4'(e);
           assign dequeue_decrement = dequeue_hit_q && dequeue_offset_q == 4'(e);
@@ -84,6 +90,36 @@ module qm_depth #(
           // Net change of -2 to +1, two's complement in two bits
           assign change = 2'(increment) - 2'(dequeue_decrement) - 2'(pushout_decrement);
           assign sum = {1'b0, depth_q} + {{12{change[1]}}, change};
+
+          // Form every result from the counter alone and pick one
+          // The decoded change arrives late. An adder behind it took a chain
+          // of full adders, 1 ns each at the slow corner, and written as
+          // sums the three results were merged into one adder again, so
+          // each bit is written out from the bits below it.
+          for (genvar i = 0; i < 13; i++) begin : g_bit
+            if (i == 0) begin : g_low
+              assign depth_up[i] = !depth_q[0];
+              assign depth_down[i] = !depth_q[0];
+              assign depth_down_two[i] = depth_q[0];
+            end else begin : g_high
+              assign depth_up[i] = depth_q[i] ^ (&depth_q[i-1:0]);
+              assign depth_down[i] = depth_q[i] ^ !(|depth_q[i-1:0]);
+              if (i == 1) begin : g_second
+                assign depth_down_two[i] = !depth_q[1];
+              end else begin : g_upper
+                assign depth_down_two[i] = depth_q[i] ^ !(|depth_q[i-1:1]);
+              end
+            end
+          end
+
+          always_comb begin
+            case (change)
+              2'b01: depth_next = depth_up;
+              2'b11: depth_next = depth_down;
+              2'b10: depth_next = depth_down_two;
+              default: depth_next = depth_q;
+            endcase
+          end
 
           always_ff @(posedge group_clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -95,12 +131,13 @@ module qm_depth #(
               depth_overflow: assert (sum[13] || sum <= 14'd4096)
                 else $error("depth counter overflow on circuit %0d: depth %0d, change %0d",
                             FIRST + e, depth_q, $signed(change));
-              depth_q <= sum[12:0];
+              depth_q <= depth_next;
             end
           end
 
           assign counter[e] = depth_q;
           assign depth[(FIRST + e) * 13 +: 13] = depth_q;
+          assign updating[FIRST + e] = increment || dequeue_decrement || pushout_decrement;
         end else begin : g_absent
           assign counter[e] = '0;
         end

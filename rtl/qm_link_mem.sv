@@ -18,7 +18,11 @@
 //   odd    push-out walk push writes
 //   12     push-out walk push writes
 //
-// Port 1 of every bank belongs to the push-out walk.
+// Port 1 of every bank belongs to the push-out walk. Its read data come
+// after the falling edge, so each bank's prev pointer and flags are
+// registered beside the bank and the bank is selected after that register.
+// walk_entry = {CLP, EOF, prev} of a walk read is valid in the cycle after
+// the read, and is 0 when no read was made.
 
 module qm_link_mem (
   input  logic        clk,
@@ -42,7 +46,7 @@ module qm_link_mem (
 
   input  logic        walk_valid,
   input  logic [11:0] walk_slot,
-  output logic [31:0] walk_data
+  output logic [13:0] walk_entry
 );
 
   // Merge the port 0 requests
@@ -206,23 +210,34 @@ module qm_link_mem (
 
   assign read_data = port0_data[read_bank3_q];
 
-  // Select the walk's bank in the cycle after its read
-  // The select is one-hot and registered, so that the late read data pass
-  // one AND-OR level on the walk's loop, and read as 0 when no read was made.
+  // Register each bank's walk fields beside the bank
+  logic [13:0] walk_field_q [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_walk_field
+    always_ff @(posedge clk) begin
+      walk_field_q[b] <= port1_data[b][29:16];
+    end
+  end
+
+  // Follow the walk's bank to its registered fields
+  // The select is one-hot and reset, so that no read gives 0.
+  logic [7:0] walk_read_q;
   logic [7:0] walk_select_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      walk_read_q <= '0;
       walk_select_q <= '0;
     end else begin
-      walk_select_q <= port1_enable;
+      walk_read_q <= port1_enable;
+      walk_select_q <= walk_read_q;
     end
   end
 
   always_comb begin
-    walk_data = '0;
+    walk_entry = '0;
     for (int b = 0; b < 8; b++) begin
-      walk_data = walk_data | (port1_data[b] & {32{walk_select_q[b]}});
+      walk_entry = walk_entry | (walk_field_q[b] & {14{walk_select_q[b]}});
     end
   end
 

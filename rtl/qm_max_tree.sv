@@ -4,6 +4,8 @@
 // on max_circuit and max_depth: 5 for CIRCUITS of 257 to 512 and 4 for 192
 // to 256. The tree registers after every second comparison level and after
 // the root, which takes a stage of its own when the level count is odd.
+// A stage register loads only in the cycle after a counter or a stage
+// below it has loaded, so it always holds its winner of the cycle before.
 
 module qm_max_tree #(
   parameter int CIRCUITS = 512
@@ -12,6 +14,8 @@ module qm_max_tree #(
   input  logic                   rst_n,
   input  logic                   test_enable,
   input  logic [CIRCUITS*13-1:0] depth,
+  // Counters that take an update at the next edge
+  input  logic [CIRCUITS-1:0]    updating,
   // Circuit 0 with depth 0 when every circuit other than 0 is empty
   output logic [8:0]             max_circuit,
   output logic [12:0]            max_depth
@@ -24,13 +28,16 @@ module qm_max_tree #(
   // Nodes in heap order: the root is 1 and the leaves are LEAVES and up
   logic [12:0] node_depth [1:2*LEAVES-1];
   logic [8:0]  node_index [1:2*LEAVES-1];
+  logic        node_next [1:2*LEAVES-1];
 
   // Mask circuit 0 and pad the leaves past CIRCUITS with zero
   for (genvar j = 0; j < LEAVES; j++) begin : g_leaf
     if (j == 0 || j >= CIRCUITS) begin : g_zero
       assign node_depth[LEAVES + j] = '0;
+      assign node_next[LEAVES + j] = 1'b0;
     end else begin : g_counter
       assign node_depth[LEAVES + j] = depth[j * 13 +: 13];
+      assign node_next[LEAVES + j] = updating[j];
     end
     assign node_index[LEAVES + j] = 9'(j);
   end
@@ -43,6 +50,7 @@ module qm_max_tree #(
       if (FIRST >= CIRCUITS) begin : g_padding
         assign node_depth[NODE] = '0;
         assign node_index[NODE] = 9'(FIRST);
+        assign node_next[NODE] = 1'b0;
       end else begin : g_compare
         localparam int SPAN = 1 << l;
         localparam int USED = (CIRCUITS - FIRST < SPAN) ? CIRCUITS - FIRST : SPAN;
@@ -59,13 +67,27 @@ module qm_max_tree #(
 
         if (l % 2 == 0 || l == LEVELS) begin : g_stage
           logic [12:0] depth_q;
-          logic        change;
+          logic        load_q;
           logic        stage_clk;
 
-          // Clock the stage only when its winner or the winner's depth changes
+          // Load in the cycle after a node below has loaded
+          // Comparing the winner with the stage took two comparison levels
+          // and an equality test in front of the clock gate, whose enable
+          // is due well before the registers' clock edge. A load that
+          // leaves the winner as it was is harmless.
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              load_q <= 1'b0;
+            end else begin
+              load_q <= node_next[2 * NODE] || node_next[2 * NODE + 1];
+            end
+          end
+
+          assign node_next[NODE] = load_q;
+
           qm_clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      (change),
+            .enable      (load_q),
             .test_enable (test_enable),
             .gated_clk   (stage_clk)
           );
@@ -93,15 +115,14 @@ module qm_max_tree #(
               end
             end
 
-            assign change = winner_depth != depth_q || winner_index[WIDTH-1:0] != index_q;
             assign node_index[NODE] = 9'(FIRST) | 9'(index_q);
           end else begin : g_single
-            assign change = winner_depth != depth_q;
             assign node_index[NODE] = 9'(FIRST);
           end
         end else begin : g_through
           assign node_depth[NODE] = winner_depth;
           assign node_index[NODE] = winner_index;
+          assign node_next[NODE] = node_next[2 * NODE] || node_next[2 * NODE + 1];
         end
       end
     end

@@ -26,7 +26,7 @@ module qm_pushout (
 
   output logic        walk_valid,
   output logic [11:0] walk_slot,
-  input  logic [31:0] walk_data,
+  input  logic [13:0] walk_entry,
 
   output logic        push_valid,
   output logic [11:0] push_slot,
@@ -71,7 +71,7 @@ module qm_pushout (
   logic        kept_clp_valid_q;
 
   // Walk position
-  logic [11:0] current_q;
+  logic [11:0] current;
   logic        first_read_q;
   logic        read_cycle_q;
   logic        stopped_at_eof_q;
@@ -130,8 +130,8 @@ module qm_pushout (
   logic        step;
   logic        examine_q;
   logic [11:0] examined_q;
-  logic        examined_eof_q;
-  logic        examined_clp_q;
+  logic        examined_eof;
+  logic        examined_clp;
   logic        examined_first_q;
   logic        examine;
   logic        take_counted;
@@ -146,7 +146,7 @@ module qm_pushout (
   assign keep_step = examine && examined_first_q && keep_q;
   assign stop_empty = examine && !keep_step
                       && (count_q == 13'd0 || (count_q == 13'd1 && take_counted));
-  assign stop_eof = examine && !keep_step && !stop_empty && !examined_first_q && examined_eof_q;
+  assign stop_eof = examine && !keep_step && !stop_empty && !examined_first_q && examined_eof;
   assign claim = examine && !keep_step && !stop_empty && !stop_eof;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,9 +162,10 @@ module qm_pushout (
       examined_q <= walk_slot;
       examined_first_q <= first_read_q;
     end
-    examined_eof_q <= walk_data[28];
-    examined_clp_q <= walk_data[29];
   end
+
+  assign examined_eof = walk_entry[12];
+  assign examined_clp = walk_entry[13];
 
   // Counts with and without a claim
   logic [12:0] count_less_take;
@@ -175,14 +176,11 @@ module qm_pushout (
   assign count_less_both = count_q - 13'(take_counted) - 13'd1;
   assign last_cell = take_counted ? count_q == 13'd2 : count_q == 13'd1;
 
-  // The first read of a walk takes the tail, so that the prev pointer goes
-  // straight into its register without a select on the loop.
+  // The first read of a walk takes the tail, and every later read the prev
+  // pointer from the bank's register.
   assign walk_valid = state_q == WALK && !read_cycle_q;
-  assign walk_slot = first_read_q ? tail_q : current_q;
-
-  always_ff @(posedge clk) begin
-    current_q <= walk_data[27:16];
-  end
+  assign walk_slot = first_read_q ? tail_q : current;
+  assign current = walk_entry[11:0];
 
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,7 +279,7 @@ module qm_pushout (
         first_read_q <= 1'b0;
       end
       if (keep_step) begin
-        kept_clp_q <= examined_clp_q;
+        kept_clp_q <= examined_clp;
         kept_clp_valid_q <= 1'b1;
       end
       if (stop_eof) begin

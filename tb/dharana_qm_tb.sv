@@ -15,6 +15,7 @@ module dharana_qm_tb;
   localparam int FILL_HIGH = 131;
   localparam int TRIGGER = 132;
   localparam int SIDE = 133;
+  localparam int DROP = 40;
 
   // Ports
   logic        clk_core;
@@ -315,6 +316,10 @@ module dharana_qm_tb;
     return send_management(OP_READ, circuit, random.range(0, 8191));
   endfunction
 
+  function automatic qm_cell start_read_clear(int circuit);
+    return send_management(OP_READ_CLEAR, circuit, random.range(0, 8191));
+  endfunction
+
   task automatic wait_response(qm_cell request, int limit = 6000);
     int waited;
     waited = 0;
@@ -328,6 +333,13 @@ module dharana_qm_tb;
   task automatic read_circuit(int circuit, output qm_response response);
     qm_cell request;
     request = start_read(circuit);
+    wait_response(request);
+    response = request.response;
+  endtask
+
+  task automatic read_clear_circuit(int circuit, output qm_response response);
+    qm_cell request;
+    request = start_read_clear(circuit);
     wait_response(request);
     response = request.response;
   endtask
@@ -429,9 +441,14 @@ module dharana_qm_tb;
     read_circuit(1, response);
     if (response != null) begin
       board.check_free(response, SLOTS);
-      board.check(response.pushed() == board.pushes,
-                  $sformatf("pushed-out slots %0d at the end, the bench saw %0d", response.pushed(), board.pushes));
+      board.check(response.pushed_total() == board.pushes,
+                  $sformatf("pushed-out slots %0d and %0d returned by reads and clears at the end, the bench saw %0d",
+                            response.pushed(), response.pushed_before, board.pushes));
       say($sformatf("free %0d, dropped %0d, pushed out %0d", response.free_slots(), response.dropped(), response.pushed()));
+      if (board.cleared_drops > 0 || board.cleared_pushes > 0) begin
+        say($sformatf("reads and clears returned %0d dropped cells and %0d pushed-out slots before the final read",
+                      board.cleared_drops, board.cleared_pushes));
+      end
     end
 
     say("depth of every circuit used");

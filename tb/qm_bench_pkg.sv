@@ -20,6 +20,7 @@ package qm_bench_pkg;
   localparam int OP_THRESHOLD = 1;
   localparam int OP_CONTROL = 2;
   localparam int OP_READ = 3;
+  localparam int OP_READ_CLEAR = 4;
 
   // Expected outcome at admission
   localparam int EXPECT_ANY = 0;
@@ -90,6 +91,7 @@ package qm_bench_pkg;
     bit clp;
     bit management;
     bit read;
+    bit clear;
     word_t command;
     word_t words[WORDS];
     int frame = -1;
@@ -172,6 +174,10 @@ package qm_bench_pkg;
     longint consume_high;
     qm_cell request;
 
+    // Counts returned by earlier reads and clears since the core reset
+    longint dropped_before;
+    longint pushed_before;
+
     function int head_slot();
       return int'(words[2][27:16]);
     endfunction
@@ -213,6 +219,12 @@ package qm_bench_pkg;
     endfunction
     function longint unsigned pushed();
       return longint'(words[6]);
+    endfunction
+    function longint dropped_total();
+      return dropped_before + longint'(words[5]);
+    endfunction
+    function longint pushed_total();
+      return pushed_before + longint'(words[6]);
     endfunction
     function int free_slots();
       return int'(words[7][12:0]);

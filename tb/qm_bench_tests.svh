@@ -221,8 +221,8 @@
         first = reads[i].response;
         second = reads[j].response;
         if (first == null || second == null) continue;
-        pushed_first = longint'(first.pushed()) - base;
-        pushed_second = longint'(second.pushed()) - base;
+        pushed_first = first.pushed_total() - base;
+        pushed_second = second.pushed_total() - base;
         if (pushed_first <= 0 || pushed_second >= length || pushed_second <= pushed_first) continue;
         cycles = longint'(second.cycles()) - longint'(first.cycles());
         // An even number of cell times is a whole number of two-cycle steps.
@@ -247,7 +247,7 @@
       longint pushed;
       response = reads[i].response;
       if (response == null) continue;
-      pushed = longint'(response.pushed()) - base;
+      pushed = response.pushed_total() - base;
       if (pushed > 0 && pushed < length) begin
         board.check(response.under_pushout(), $sformatf("read %0d during the walk: victim not under push-out", i));
         board.check(response.depth() <= start_depth - pushed + slack && response.depth() + slack + dequeued >= start_depth - pushed,
@@ -318,7 +318,7 @@
     read_circuit(VICTIM, response);
     if (response != null) begin
       board.check_free(response, free_before);
-      base = longint'(response.pushed());
+      base = response.pushed_total();
     end
     wait_free(free_before);
 
@@ -548,7 +548,7 @@
       u_west.send(trigger);
       if (length >= 60) begin
         for (int k = 0; k < 3; k++) begin
-          reads.push_back(start_read(VICTIM));
+          reads.push_back(k == 1 ? start_read_clear(VICTIM) : start_read(VICTIM));
           for (int i = 0; i < 3; i++) send_cell(FILL_LOW + i, 1, EXPECT_ADMIT);
         end
       end
@@ -722,7 +722,107 @@
       end
       say($sformatf("length %0d: %0d dequeued, %0d pushed out", length, dequeued, board.pushes - base));
     end
+
+    say("reads and clears while the walk returns slots, with drops between them");
+    void'(write_threshold(DROP, 0));
+    for (int round = 0; round < 2; round++) read_clear_walk(200, round);
     finish_run();
+  endtask
+
+  // Slots that a walk of count steps from cycle first has returned by cycle last
+  function automatic longint steps_by(longint first, int count, longint last);
+    longint steps;
+    if (last < first) return 0;
+    steps = (last - first) / 2 + 1;
+    return steps < count ? steps : count;
+  endfunction
+
+  // Reads and clears against one walk. The walk returns a slot every two
+  // cycles and a cell time is odd, so reads whose sample cycles (word 9) lie
+  // an odd number of cycles apart fall on opposite parities of the steps.
+  // Every response must then fit one walk that counts the steps before its
+  // sample cycle and leaves a step in the sample cycle to the next read.
+  task automatic read_clear_walk(int length, int round);
+    qm_cell frame[$];
+    qm_cell reads[$];
+    qm_cell trigger;
+    qm_response response;
+    longint base;
+    longint low;
+    longint high;
+    longint fits[$];
+    settle();
+    if (board.free_estimate() < length) release_to(length);
+    fill_exact(length);
+    send_frame(VICTIM, length, EXPECT_ADMIT, frame);
+    wait_decided(frame[$]);
+    wait_core(LINK_WINDOW + 4);
+
+    // Trigger, then reads and clears with none to three cells between them
+    trigger = make_cell(TRIGGER, 1, EXPECT_ADMIT);
+    u_west.send(trigger);
+    for (int k = 0; k < 16; k++) begin
+      for (int i = 0; i < (k + round) % 4; i++) begin
+        if (i % 2 == 0) send_cell(DROP, 1, EXPECT_DISCARD);
+        else send_cell(FILL_LOW + i, 1, EXPECT_ADMIT);
+      end
+      reads.push_back(k % 4 == 2 ? start_read(VICTIM) : start_read_clear(VICTIM));
+    end
+    wait_decided(trigger);
+    foreach (reads[i]) wait_response(reads[i]);
+    drain_circuit(VICTIM);
+    foreach (frame[i]) board.check(frame[i].pushed, $sformatf("round %0d: %s was not pushed out", round, frame[i].name()));
+
+    // Take the count before the walk from a read after it
+    read_circuit(VICTIM, response);
+    if (response == null) return;
+    base = response.pushed_total() - length;
+
+    // Try every first step around the samples
+    low = -1;
+    high = -1;
+    foreach (reads[i]) begin
+      longint sample;
+      if (reads[i].response == null) return;
+      sample = longint'(reads[i].response.cycles());
+      if (low < 0 || sample < low) low = sample;
+      if (sample > high) high = sample;
+    end
+    for (longint first = low - 2 * length - 2; first <= high + 2; first++) begin
+      bit fit;
+      fit = 1;
+      foreach (reads[i]) begin
+        qm_response seen;
+        seen = reads[i].response;
+        if (seen.pushed_total() - base != steps_by(first, length, longint'(seen.cycles()) - 1)) fit = 0;
+      end
+      if (fit) fits.push_back(first);
+    end
+    board.check(fits.size() > 0, $sformatf("round %0d: the pushed-out slots of %0d responses fit no walk of %0d slots",
+                                           round, reads.size(), length));
+
+    // Count the samples inside the walk that met a step and that did not
+    foreach (fits[f]) begin
+      int met;
+      int between;
+      int plain;
+      met = 0;
+      between = 0;
+      plain = 0;
+      foreach (reads[i]) begin
+        longint sample;
+        sample = longint'(reads[i].response.cycles());
+        if (sample < fits[f] || sample > fits[f] + 2 * (length - 1) + 1) continue;
+        if (!reads[i].clear) plain++;
+        else if ((sample - fits[f]) % 2 == 0) met++;
+        else between++;
+      end
+      say($sformatf("round %0d: walk of %0d slots from cycle count %0d", round, length, fits[f]));
+      say($sformatf("round %0d: inside it %0d reads and clears met a step in their sample cycle, %0d fell between steps, %0d plain reads",
+                    round, met, between, plain));
+      board.check(met > 0 && between > 0 && plain > 0,
+                  $sformatf("round %0d: the samples inside the walk did not cover both parities and a plain read", round));
+    end
   endtask
 
   // Read a circuit until push-out has finished with it
@@ -927,9 +1027,96 @@
     wait_core(CELL_TIME + 2);
   endtask
 
+  // Read and clear beside plain reads, in a steady stream of drops, and
+  // with its response dropped
+  task automatic read_clear_checks();
+    qm_response first;
+    qm_response second;
+    qm_response cleared;
+    qm_response after;
+    qm_cell requests[$];
+    qm_cell request;
+    int gaps[$];
+    int expected[$];
+    int since;
+    string spacing;
+
+    say("read and clear beside plain reads");
+    quiet();
+    for (int i = 0; i < 3; i++) send_cell(DROP, 1, EXPECT_DISCARD);
+    read_circuit(DROP, first);
+    read_circuit(DROP, second);
+    read_clear_circuit(DROP, cleared);
+    read_circuit(DROP, after);
+    if (first != null && second != null && cleared != null && after != null) begin
+      longint drift;
+      board.check(first.dropped() >= 3 && second.dropped() == first.dropped(),
+                  $sformatf("dropped cells %0d, then %0d after a plain read", first.dropped(), second.dropped()));
+      board.check(cleared.dropped() == first.dropped() && cleared.words[1][31:28] == OP_READ_CLEAR,
+                  $sformatf("read and clear returned %0d dropped cells with opcode %0d, expected %0d and 4", cleared.dropped(),
+                            cleared.words[1][31:28], first.dropped()));
+      board.check(after.dropped() == 0 && after.pushed() == 0,
+                  $sformatf("dropped cells %0d after a read and clear, expected 0", after.dropped()));
+      drift = longint'(after.cycles()) - longint'(second.cycles()) - (after.first_cycle - second.first_cycle);
+      board.check(drift >= -CELL_TIME && drift <= CELL_TIME,
+                  $sformatf("the cycle count moved %0d cycles across a read and clear", drift));
+    end
+
+    // Hold admission with cm_ready low and two cells admitted, queue the
+    // stream in the holding FIFO, then let admission decide in every cell time.
+    say("reads and clears in a steady stream of drops");
+    quiet();
+    u_east.ready_mode = 2;
+    for (int i = 0; i < 2; i++) send_cell(14, 1, EXPECT_ADMIT);
+    gaps = '{1, 0, 2, 0, 3, 1, 0, 2, 1, 3, 0, 1};
+    since = 0;
+    foreach (gaps[k]) begin
+      for (int i = 0; i < gaps[k]; i++) send_cell(DROP, 1, EXPECT_DISCARD);
+      since += gaps[k];
+      requests.push_back(k % 5 == 3 ? start_read(DROP) : start_read_clear(DROP));
+      expected.push_back(since);
+      if (requests[$].clear) since = 0;
+    end
+    for (int i = 0; i < 2; i++) send_cell(DROP, 1, EXPECT_DISCARD);
+    u_west.wait_idle();
+    wait_core(3 * CELL_TIME);
+    u_east.ready_mode = 0;
+    foreach (requests[k]) begin
+      wait_response(requests[k]);
+      if (requests[k].response != null) begin
+        board.check(requests[k].response.dropped() == expected[k],
+                    $sformatf("%s %0d of the stream returned %0d dropped cells, expected %0d", choose(requests[k].clear, "read and clear",
+                              "read"), k, requests[k].response.dropped(), expected[k]));
+      end
+    end
+    foreach (requests[k]) begin
+      if (k > 0 && requests[k].response != null && requests[k - 1].response != null) begin
+        spacing = {spacing, $sformatf(" %0d", (requests[k].response.cycles() - requests[k - 1].response.cycles()) / CELL_TIME)};
+      end
+    end
+    say($sformatf("%0d reads and clears answered, sample cycles apart in cell times:%s", requests.size(), spacing));
+
+    say("a read and clear whose response circuit 0's threshold drops");
+    quiet();
+    for (int i = 0; i < 2; i++) send_cell(DROP, 1, EXPECT_DISCARD);
+    void'(write_threshold(0, 0));
+    request = start_read_clear(DROP);
+    request.expect_response = 0;
+    wait_core(200);
+    board.check(request.response == null, "a response passed the threshold of circuit 0");
+    void'(write_threshold(0, 4096));
+    read_circuit(DROP, after);
+    if (after != null) begin
+      board.check(after.dropped() == 1, $sformatf("dropped cells %0d after the read and clear, expected 1 for its own response",
+                                                   after.dropped()));
+    end
+    quiet();
+  endtask
+
   // Management commands, every word of the response, and the discards
   task automatic test_management();
     qm_response response;
+    qm_response baseline;
     qm_cell cells[$];
     qm_cell request;
     qm_request dequeue;
@@ -975,12 +1162,19 @@
     end
 
     say("opcode 0 and unknown opcodes change nothing and answer nothing");
+    void'(write_threshold(DROP, 0));
+    for (int i = 0; i < 2; i++) send_cell(DROP, 1, EXPECT_DISCARD);
+    read_circuit(1, baseline);
     for (int op = 0; op < 16; op++) begin
-      if (op == OP_THRESHOLD || op == OP_CONTROL || op == OP_READ) continue;
+      if (op == OP_THRESHOLD || op == OP_CONTROL || op == OP_READ || op == OP_READ_CLEAR) continue;
       void'(send_management(op, 1, 1234));
       void'(send_management(op, 0, 0));
     end
     read_circuit(1, response);
+    if (baseline != null && response != null) begin
+      board.check(baseline.dropped() == 2 && response.dropped() == 2,
+                  $sformatf("dropped cells %0d and %0d around the unknown opcodes, expected 2", baseline.dropped(), response.dropped()));
+    end
     quiet();
 
     say("state words of a queue");
@@ -1039,6 +1233,7 @@
     quiet();
 
     discard_checks();
+    read_clear_checks();
     finish_run();
   endtask
 

@@ -67,8 +67,13 @@ package qm_scoreboard_pkg;
     longint uncertain_count = 0;
     longint dropped_responses = 0;
     longint push_evidence[$];
+
     bit pushed_circuit[512];
     bit pushed_circuit_ever[512];
+
+    // Counts that reads and clears returned and took out of the registers
+    longint cleared_drops = 0;
+    longint cleared_pushes = 0;
 
     // Enqueue latency
     int latency_max = -1;
@@ -172,7 +177,8 @@ package qm_scoreboard_pkg;
       entry.circuit = 0;
       entry.management = 1;
       entry.command = command_word(opcode, tag, circuit, value);
-      entry.read = opcode == OP_READ;
+      entry.read = opcode == OP_READ || opcode == OP_READ_CLEAR;
+      entry.clear = opcode == OP_READ_CLEAR;
       for (int i = 0; i < WORDS; i++) entry.words[i] = random.word();
       entry.words[1] = entry.command;
       entry.words[WORDS - 1][0] = 1'b1;
@@ -213,6 +219,8 @@ package qm_scoreboard_pkg;
       pushes = 0;
       uncertain_count = 0;
       dropped_responses = 0;
+      cleared_drops = 0;
+      cleared_pushes = 0;
       push_evidence.delete();
       phase0 = -1;
       core_reset_active = 1;
@@ -426,6 +434,7 @@ package qm_scoreboard_pkg;
         if (reads[0].expect_response && !reads[0].uncertain) begin
           error($sformatf("%s got no response", reads[0].name()));
         end else if (!reads[0].uncertain) begin
+          if (reads[0].clear) clear_unanswered(reads[0]);
           dropped_responses++;
         end
         void'(reads.pop_front());
@@ -462,8 +471,26 @@ package qm_scoreboard_pkg;
       response.request = request;
       response.consume_low = request.avail_edge >= 0 && phase0 >= 0 ? next_phase0(request.avail_edge + 2) : 0;
       response.consume_high = first_cycle;
+      response.dropped_before = cleared_drops;
+      response.pushed_before = cleared_pushes;
       check_response(response);
       request.response = response;
+
+      // Take what a read and clear returned out of the expected registers
+      if (request.clear) begin
+        cleared_drops += longint'(response.dropped());
+        cleared_pushes += longint'(response.pushed());
+      end
+    endfunction
+
+    // A read and clear whose response circuit 0's threshold dropped has
+    // still cleared the counters, with every cell ahead of it counted. The
+    // bench sees push-outs late, so it can account for this only before any.
+    function void clear_unanswered(qm_cell request);
+      resolve_until(request);
+      check(pushes == 0 && free_exact, $sformatf("%s lost its response after a push-out", request.name()));
+      cleared_drops = discards + dropped_responses;
+      cleared_pushes = pushes;
     endfunction
 
     // Checks that hold for every response
@@ -473,6 +500,7 @@ package qm_scoreboard_pkg;
       longint low;
       longint high;
       int earlier;
+      longint dropped;
       request = response.request;
       target = int'(request.command[23:15]);
       check(response.words[0] == 32'h2, $sformatf("response word 0 is %08h", response.words[0]));
@@ -488,19 +516,20 @@ package qm_scoreboard_pkg;
       if (target >= CIRCUITS) begin
         check(response.depth() == 0, $sformatf("circuit %0d reads depth %0d, expected 0", target, response.depth()));
       end
+      dropped = discards + dropped_responses - cleared_drops;
       if (uncertain_count == 0 || uncertain_never_discarded) begin
-        check(response.dropped() == discards + dropped_responses,
-              $sformatf("dropped cells %0d, expected %0d", response.dropped(), discards + dropped_responses));
+        check(response.dropped() == dropped,
+              $sformatf("%s: dropped cells %0d, expected %0d", request.name(), response.dropped(), dropped));
       end else begin
-        check(response.dropped() >= discards + dropped_responses &&
-              response.dropped() <= discards + dropped_responses + uncertain_count,
-              $sformatf("dropped cells %0d, expected %0d to %0d", response.dropped(), discards + dropped_responses,
-                        discards + dropped_responses + uncertain_count));
+        check(response.dropped() >= dropped && response.dropped() <= dropped + uncertain_count,
+              $sformatf("%s: dropped cells %0d, expected %0d to %0d", request.name(), response.dropped(), dropped,
+                        dropped + uncertain_count));
       end
       earlier = 0;
       foreach (push_evidence[i]) if (push_evidence[i] <= response.consume_low) earlier++;
-      check(response.pushed() >= earlier,
-            $sformatf("pushed-out slots %0d, but %0d pushed-out slots were seen before the read", response.pushed(), earlier));
+      check(response.pushed_total() >= earlier,
+            $sformatf("%s: pushed-out slots %0d and %0d returned by reads and clears, but %0d were seen before the read",
+                      request.name(), response.pushed(), response.pushed_before, earlier));
       check(response.free_slots() <= SLOTS, $sformatf("free slots %0d", response.free_slots()));
       if (reset_end_cycle >= 0) begin
         low = response.consume_low - reset_end_cycle - 4;
@@ -823,7 +852,8 @@ package qm_scoreboard_pkg;
         end
         if (member.dequeued && !seen_pushed) dequeued_before_push = 1;
       end
-      if (seen_discard && discards_need_pushout && entry.circuit < CIRCUITS && !pushed_circuit_ever[entry.circuit]) begin
+      if (seen_discard && discards_need_pushout && entry.circuit < CIRCUITS && !pushed_circuit_ever[entry.circuit] &&
+          threshold_model[entry.circuit] == THRESHOLD_RESET) begin
         error($sformatf("circuit %0d frame %0d lost cells (%s) without a threshold or a push-out", entry.circuit, entry.frame, pattern));
       end
       if (complete && segment_ended_badly(members)) begin

@@ -80,22 +80,33 @@ plant cdc_circuit_hold qm_cdc_fifo.sv $'          if (load) begin\n            c
   "ungated copy" "test enable 1, "
 
 # Comparison tree stage gates
-plant tree_enable_high qm_max_tree.sv ".enable      (change)," ".enable      (1'b1)," run_depth_tree.sh \
+plant tree_enable_high qm_max_tree.sv ".enable      (load_q)," ".enable      (1'b1)," run_depth_tree.sh \
   "1 pulses, expected 0"
-plant tree_enable_low qm_max_tree.sv ".enable      (change)," ".enable      (1'b0)," run_depth_tree.sh \
+plant tree_enable_low qm_max_tree.sv ".enable      (load_q)," ".enable      (1'b0)," run_depth_tree.sh \
   "0 pulses, expected 1" "ungated copy"
 
-# Partial nodes of the delivered size: the index term left out of the
-# enable, and the enable stuck at 1
-sizes=352 plant tree_partial_index qm_max_tree.sv \
-  "assign change = winner_depth != depth_q || winner_index[WIDTH-1:0] != index_q;" \
-  "assign change = winner_depth != depth_q || (USED == SPAN && winner_index[WIDTH-1:0] != index_q);" run_depth_tree.sh \
-  "ungated copy" "level 9 node 0 (circuits from 0): 0 pulses, expected 1"
-sizes=352 plant tree_partial_high qm_max_tree.sv ".enable      (change)," ".enable      (change || USED != SPAN)," \
+# Loads that do not reach a stage: a counter's push-out update left out,
+# and the right half of a node without a register left out
+plant depth_updating_pushout qm_depth.sv \
+  "assign updating[FIRST + e] = increment || dequeue_decrement || pushout_decrement;" \
+  "assign updating[FIRST + e] = increment || dequeue_decrement;" run_depth_tree.sh \
+  "updating of circuit" "ungated copy"
+plant tree_through_left qm_max_tree.sv \
+  "assign node_next[NODE] = node_next[2 * NODE] || node_next[2 * NODE + 1];" \
+  "assign node_next[NODE] = node_next[2 * NODE];" run_depth_tree.sh \
+  "0 pulses, expected 1" "ungated copy"
+
+# Partial nodes of the delivered size: the load from the right half left
+# out, and the enable stuck at 1
+sizes=352 plant tree_partial_right qm_max_tree.sv \
+  "load_q <= node_next[2 * NODE] || node_next[2 * NODE + 1];" \
+  "load_q <= node_next[2 * NODE] || (USED == SPAN && node_next[2 * NODE + 1]);" run_depth_tree.sh \
+  "level 9 node 0 (circuits from 0): 0 pulses, expected 1" "FAIL: CIRCUITS 352"
+sizes=352 plant tree_partial_high qm_max_tree.sv ".enable      (load_q)," ".enable      (load_q || USED != SPAN)," \
   run_depth_tree.sh "level 8 node 1 (circuits from 256): 1 pulses, expected 0"
 
 # Management and east port gates, in the random scenario of the core test
-for gate in dropped:drop pushed_out:pushout command:command_load gather:gather; do
+for gate in "dropped:drop || counter_clear" "pushed_out:pushout || counter_clear" command:command_load gather:gather; do
   name=${gate%%:*}
   enable=${gate#*:}
   plant "mgmt_${name}_high" qm_mgmt.sv ".enable      ($enable)," ".enable      (1'b1)," run_core.sh \

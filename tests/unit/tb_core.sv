@@ -287,14 +287,14 @@ module tb_core;
   endtask
 
   // Read a circuit through a management cell and return the response
-  task automatic mgmt_read(input logic [8:0] circuit, output cell_t response);
+  task automatic mgmt_request(input logic [3:0] opcode, input logic [8:0] circuit, output cell_t response);
     logic        empty;
     logic [11:0] slot;
     logic        eof;
     int          count_before;
     int          waited;
     count_before = responses.size();
-    send_mgmt(4'd3, 4'd5, circuit, 13'd0);
+    send_mgmt(opcode, opcode == 4'd4 ? 4'd6 : 4'd5, circuit, 13'd0);
     waited = 0;
     while (responses.size() == count_before && waited < 20000) begin
       @(posedge clk_core);
@@ -313,6 +313,14 @@ module tb_core;
       held.push_back(slot);
     end
     void'(responses.pop_front());
+  endtask
+
+  task automatic mgmt_read(input logic [8:0] circuit, output cell_t response);
+    mgmt_request(4'd3, circuit, response);
+  endtask
+
+  task automatic mgmt_read_clear(input logic [8:0] circuit, output cell_t response);
+    mgmt_request(4'd4, circuit, response);
   endtask
 
   // Walk rate from the push-out claims, one walk at a time
@@ -370,8 +378,8 @@ module tb_core;
     end
     if (trace && dut.u_pushout.examine) begin
       $display("%0d walk slot %0d next %0d eof %0d count %0d claim %0d keep %0d stop %0d/%0d",
-               cycle, dut.u_pushout.examined_q, dut.u_pushout.current_q,
-               dut.u_pushout.examined_eof_q,
+               cycle, dut.u_pushout.examined_q, dut.u_pushout.current,
+               dut.u_pushout.examined_eof,
                dut.u_pushout.count_q, dut.u_pushout.claim, dut.u_pushout.keep_step,
                dut.u_pushout.stop_empty, dut.u_pushout.stop_eof);
     end
@@ -870,6 +878,18 @@ module tb_core;
   logic        last_eof [RANDOM_CIRCUITS + 1];
   logic        random_mode = 1'b0;
   int          random_dequeued = 0;
+  int          random_clears = 0;
+  longint      random_cleared_drops = 0;
+  longint      random_cleared_slots = 0;
+  longint      drops = 0;
+
+  always @(posedge clk_core or negedge dut.core_rst_n) begin
+    if (!dut.core_rst_n) begin
+      drops <= 0;
+    end else if (dut.drop) begin
+      drops <= drops + 1;
+    end
+  end
 
   // Slot ownership: 0 free, 1 queued or on its way, 2 held by the scheduler
   always @(posedge clk_core) begin
@@ -979,6 +999,14 @@ module tb_core;
             send_random_cell(circuit, i == length - 1);
             sent++;
           end
+          // Send reads and clears in pairs, so that the second can be
+          // consumed while push-out still frees slots for the first's response
+          if ($urandom % 8 == 0) begin
+            repeat (2) begin
+              send_mgmt(4'd4, 4'(random_clears), 9'(1 + $urandom % RANDOM_CIRCUITS), 13'd0);
+              random_clears++;
+            end
+          end
           if (sent % 500 < length) begin
             $display("random: %0d cells sent, %0d dequeued, %0d slots pushed out", sent,
                      random_dequeued, claims);
@@ -1011,7 +1039,38 @@ module tb_core;
     repeat (400) @(posedge clk_core);
     wait_pushout_idle();
 
-    $display("random: drain");
+    $display("random: drain, %0d reads and clears sent", random_clears);
+    begin
+      int          answered;
+      logic        empty;
+      logic [11:0] slot;
+      logic        eof;
+      longint      cleared_drops;
+      longint      cleared_slots;
+      answered = 0;
+      cleared_drops = 0;
+      cleared_slots = 0;
+      do begin
+        dequeue(9'd0, empty, slot, eof);
+        if (!empty) begin
+          response = memory[slot];
+          if (response[0] != 32'h0000_0002 || response[1][31:24] != {4'd4, 4'(answered)}) begin
+            fail($sformatf("response %0d to a read and clear: words 0 and 1 %h %h", answered, response[0],
+                           response[1]));
+          end
+          cleared_drops += longint'(response[5]);
+          cleared_slots += longint'(response[6]);
+          slot_owner[slot] = 2;
+          held.push_back(slot);
+          answered++;
+        end
+      end while (!empty);
+      if (answered != random_clears) begin
+        fail($sformatf("%0d responses to %0d reads and clears", answered, random_clears));
+      end
+      random_cleared_drops = cleared_drops;
+      random_cleared_slots = cleared_slots;
+    end
     for (int c = 1; c <= RANDOM_CIRCUITS; c++) begin
       int dequeued_before;
       do begin
@@ -1029,6 +1088,12 @@ module tb_core;
     mgmt_read(9'd1, response);
     $display("random: %0d dequeued, %0d pushed out, dropped %0d, free %0d", random_dequeued,
              claims, response[5], response[7]);
+    $display("random: reads and clears returned %0d drops and %0d slots, the read %0d and %0d, the bench saw %0d and %0d",
+             random_cleared_drops, random_cleared_slots, response[5], response[6], drops, claims);
+    if (random_cleared_drops + longint'(response[5]) != drops
+        || random_cleared_slots + longint'(response[6]) != longint'(claims)) begin
+      fail("random: counts returned by the reads and clears and the final read do not add up to the events");
+    end
     if (response[7] != 32'd4096) begin
       fail($sformatf("free slots %0d after the drain, expected 4096", response[7]));
     end
@@ -1246,6 +1311,18 @@ module tb_core;
       fail("test_stalls: command word, threshold or free count read back in test mode");
     end
     release_all();
+
+    $display("test_stalls: test mode, read and clear, then a read");
+    begin
+      cell_t cleared;
+      mgmt_read_clear(9'd61, cleared);
+      mgmt_read(9'd61, response);
+      if (cleared[1][31:28] != 4'd4 || cleared[3][12:0] != 13'd11 || response[5] != 32'd0 || response[6] != 32'd0) begin
+        fail($sformatf("test_stalls: read and clear %h, %0d, %0d, then a read %0d, %0d", cleared[1], cleared[5],
+                       cleared[6], response[5], response[6]));
+      end
+    end
+    release_all();
   endtask
 
   task automatic run_smoke();
@@ -1392,6 +1469,23 @@ module tb_core;
     if (response[7] != 32'd4096 || response[4][12:0] != 13'd0) begin
       fail($sformatf("free slots %0d and depth %0d after drain, expected 4096 and 0",
                      response[7], response[4][12:0]));
+    end
+    release_all();
+
+    $display("smoke: read and clear, then a read");
+    begin
+      cell_t cleared;
+      mgmt_read_clear(9'd7, cleared);
+      mgmt_read(9'd7, response);
+      $display("smoke: read and clear returned dropped %0d, pushed out %0d; the read after it %0d and %0d",
+               cleared[5], cleared[6], response[5], response[6]);
+      if (cleared[1][31:24] != 8'h46 || cleared[5] != 32'd0 || cleared[6] != 32'd296) begin
+        fail($sformatf("read and clear: command word %h, dropped %0d, pushed out %0d, expected opcode 4, tag 6, 0 and 296",
+                       cleared[1], cleared[5], cleared[6]));
+      end
+      if (response[5] != 32'd0 || response[6] != 32'd0) begin
+        fail($sformatf("dropped %0d and pushed out %0d after the read and clear", response[5], response[6]));
+      end
     end
     release_all();
 

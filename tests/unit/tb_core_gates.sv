@@ -6,6 +6,7 @@ module qm_core_gate_check;
 
   localparam int GATES = 6;
   localparam logic [3:0] OPCODE_READ = 4'd3;
+  localparam logic [3:0] OPCODE_READ_CLEAR = 4'd4;
 
   typedef enum int {
     DROPPED,
@@ -30,6 +31,8 @@ module qm_core_gate_check;
   longint pulses_seen [GATES];
   longint loads_skipped [GATES];
   int     shown = 0;
+  int     clears = 0;
+  int     clears_with_event = 0;
 
   always @(posedge tb_core.dut.u_mgmt.dropped_clk) pulses[DROPPED]++;
   always @(posedge tb_core.dut.u_mgmt.pushed_out_clk) pulses[PUSHED_OUT]++;
@@ -57,7 +60,8 @@ module qm_core_gate_check;
   wire        live = tb_core.dut.u_mgmt.victim_active && tb_core.dut.u_mgmt.victim_circuit == circuit;
   wire [31:0] state0 = tb_core.dut.u_mgmt.state_read_data0;
   wire [31:0] state1 = tb_core.dut.u_mgmt.state_read_data1;
-  wire        gather = busy && phase == 4'd10 && command[31:28] == OPCODE_READ;
+  wire        gather = busy && phase == 4'd10 && (command[31:28] == OPCODE_READ || command[31:28] == OPCODE_READ_CLEAR);
+  wire        clear = gather && command[31:28] == OPCODE_READ_CLEAR;
 
   // East port signals
   wire        consume = tb_core.dut.u_east_out.consume;
@@ -91,16 +95,22 @@ module qm_core_gate_check;
       logic [1:0]  fill;
 
       // Note what each gate must pass at this edge
-      expected[DROPPED] = test_enable || drop;
-      expected[PUSHED_OUT] = test_enable || pushout;
+      expected[DROPPED] = test_enable || drop || clear;
+      expected[PUSHED_OUT] = test_enable || pushout || clear;
       expected[COMMAND] = test_enable || (busy && phase == 4'd6);
       expected[GATHER] = test_enable || gather;
       expected[FIFO] = test_enable || (consume && fifo_count != 2'd0) || (word_valid && !(consume && fifo_count == 2'd0));
       expected[SKID] = test_enable || (!load_port && consume);
       judged = 1'b1;
+      if (clear) begin
+        clears++;
+        if (drop || pushout) clears_with_event++;
+      end
 
-      dropped_copy <= dropped_copy + 32'(drop);
-      pushed_out_copy <= pushed_out_copy + 32'(pushout);
+      // A read and clear restarts the counters from the events of its
+      // sample cycle
+      dropped_copy <= clear ? 32'(drop) : dropped_copy + 32'(drop);
+      pushed_out_copy <= clear ? 32'(pushout) : pushed_out_copy + 32'(pushout);
 
       if (busy && phase == 4'd6) begin
         command_copy <= read_data;
@@ -202,6 +212,7 @@ module qm_core_gate_check;
     for (int g = 0; g < GATES; g++) begin
       $display("gate figures: %s pulses %0d skipped %0d", names[g], pulses_seen[g], loads_skipped[g]);
     end
+    $display("clear figures: %0d reads and clears, %0d with an event in the sample cycle", clears, clears_with_event);
   end
 
 endmodule

@@ -38,6 +38,7 @@ module tb_qm_depth_tree #(
   logic [8:0]             read_circuit = '0;
   logic [12:0]            read_depth;
   logic [CIRCUITS*13-1:0] depth;
+  logic [CIRCUITS-1:0]    updating;
   logic [8:0]             max_circuit;
   logic [12:0]            max_depth;
   logic                   test_enable = 1'b0;
@@ -58,7 +59,8 @@ module tb_qm_depth_tree #(
     .pushout_circuit (pushout_circuit),
     .read_circuit    (read_circuit),
     .read_depth      (read_depth),
-    .depth           (depth)
+    .depth           (depth),
+    .updating        (updating)
   );
 
   qm_max_tree #(
@@ -68,16 +70,56 @@ module tb_qm_depth_tree #(
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .depth       (depth),
+    .updating    (updating),
     .max_circuit (max_circuit),
     .max_depth   (max_depth)
   );
 
+  // Counters named on the buses at the last edge
+  logic [CIRCUITS-1:0] named_q = '0;
+
+  function automatic logic [CIRCUITS-1:0] named_now();
+    logic [CIRCUITS-1:0] named;
+    named = '0;
+    if (enqueue_valid && int'(enqueue_circuit) < CIRCUITS) named |= CIRCUITS'(1) << enqueue_circuit;
+    if (dequeue_valid && int'(dequeue_circuit) < CIRCUITS) named |= CIRCUITS'(1) << dequeue_circuit;
+    if (pushout_valid && int'(pushout_circuit) < CIRCUITS) named |= CIRCUITS'(1) << pushout_circuit;
+    return named;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      named_q <= '0;
+    end else begin
+      named_q <= named_now();
+    end
+  end
+
+  // Check that updating shows exactly the counters that load at the next edge
+  longint updates_seen = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      updates_seen += longint'($countones(updating));
+      if (updating !== named_q) begin
+        for (int c = 0; c < CIRCUITS; c++) begin
+          if (updating[c] !== named_q[c]) begin
+            fail($sformatf("updating of circuit %0d is %b, expected %b", c, updating[c], named_q[c]));
+            break;
+          end
+        end
+      end
+    end
+  end
+
   // Stage gates of the tree
   // Every stage register has an ungated copy here that loads the node's
   // winner on every edge, as the registers did before they were gated, and
-  // must equal it at every falling edge. Each stage gate must pass one
-  // pulse exactly in the cycles whose winner or winner depth differs from
-  // the value held, or while the test enable is high.
+  // must equal it at every falling edge. A stage loads in the cycle after a
+  // counter or a stage below it has loaded, so its gate must pass one pulse
+  // exactly at the edge that comes as many cycles after a counter update
+  // under it as there are stages up to and including it, or while the test
+  // enable is high. Circuit 0 is masked and never loads a stage.
   localparam int TREE_LEVELS = $clog2(CIRCUITS);
   localparam int TREE_LEAVES = 1 << TREE_LEVELS;
 
@@ -92,6 +134,7 @@ module tb_qm_depth_tree #(
       localparam int SPAN = 1 << l;
       localparam int USED = (CIRCUITS - FIRST < SPAN) ? CIRCUITS - FIRST : SPAN;
       localparam int WIDTH = $clog2(USED);
+      localparam int STAGES = l / 2 + l % 2;
 
       if (FIRST < CIRCUITS && (l % 2 == 0 || l == TREE_LEVELS)) begin : g_stage
         logic [12:0] winner_depth;
@@ -103,6 +146,10 @@ module tb_qm_depth_tree #(
         bit          expected = 1'b0;
         bit          judged = 1'b0;
         int          pulses = 0;
+        logic [STAGES-1:0] updates = '0;
+        logic [USED-1:0]   unmasked;
+
+        assign unmasked = (FIRST == 0) ? ~USED'(1) : '1;
 
         assign winner_depth = u_max_tree.g_level[l].g_node[j].g_compare.winner_depth;
         assign winner_index = u_max_tree.g_level[l].g_node[j].g_compare.winner_index;
@@ -122,11 +169,13 @@ module tb_qm_depth_tree #(
           if (!rst_n) begin
             reference_depth <= '0;
             reference_index <= 9'(FIRST);
+            updates = '0;
             judged = 1'b0;
           end else begin
             reference_depth <= winner_depth;
             reference_index <= winner_index;
-            expected = test_enable || winner_depth !== held_depth || winner_index !== held_index;
+            expected = test_enable || updates[STAGES-1];
+            updates = STAGES'({updates, |(named_q[FIRST +: USED] & unmasked)});
             judged = 1'b1;
           end
         end
@@ -614,10 +663,10 @@ module tb_qm_depth_tree #(
     expect_maximum(0, 0);
 
     $display("random: %0d cycles checked in all, %0d errors", checked_cycles, errors);
-    $display("stage gates: %0d stages, %0d stage cycles judged, %0d pulses, %0d loads skipped",
-             stage_count, stage_cycles, stage_pulses, stage_loads_skipped);
-    if (stage_pulses == 0 || stage_loads_skipped == 0) begin
-      fail("no stage gate pulse or skipped load was judged");
+    $display("stage gates: %0d stages, %0d stage cycles judged, %0d pulses, %0d loads skipped, %0d counter updates",
+             stage_count, stage_cycles, stage_pulses, stage_loads_skipped, updates_seen);
+    if (stage_pulses == 0 || stage_loads_skipped == 0 || updates_seen == 0) begin
+      fail("no stage gate pulse, skipped load or counter update was judged");
     end
     $display("cases: three on one circuit %0d, two on one circuit %0d, group boundary %0d, out of range %0d, tie %0d, full %0d",
              seen_three_on_one, seen_two_on_one, seen_group_boundary, seen_out_of_range, seen_tie, seen_full);
