@@ -1,18 +1,16 @@
 # Hand-off views
 
-# Three sets of views are built from routed layouts: metal, from the
-# metal-only ECO of release 1.2, which is what goes to the chip, eco, from
-# the kit-update ECO under it, and frozen, from the signed-off frozen
-# layout. Each set holds the GDS, the abstract, a timing model per corner,
-# the netlist, the SPEF per corner and the SDC per mode. The two ECO sets
-# are timed on the updated kit's cell libraries and extracted with its
-# rules; the SRAM views are the same in all.
+# Two sets of views are built from routed layouts: eco, from the kit-update
+# ECO, which is what goes to the chip, and frozen, from the signed-off
+# frozen layout. Each set holds the GDS, the abstract, a timing model per
+# corner, the netlist, the SPEF per corner and the SDC per mode. The ECO
+# set is timed on the updated kit's cell libraries and extracted with its
+# rules; the SRAM views are the same in both.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
-HANDOFF_SETS := metal eco frozen
+HANDOFF_SETS := eco frozen
 ECO ?= build/eco
-METAL ?= build/metal
 MODEL_SDC := $(HANDOFF)/$(TOP)_model.sdc
 STATIC_TIMER ?= sta -no_init -no_splash -exit
 OPEN_LAYOUT ?= openroad -no_init -no_splash -exit
@@ -26,10 +24,6 @@ eco_layout := $(ECO)/final
 eco_kit := $(ECO)/kit
 eco_rules := $(ECO)/kit
 eco_ready := $(ECO)/kit/banned.txt $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).gds
-metal_layout := $(METAL)/final
-metal_kit := $(ECO)/kit
-metal_rules := $(ECO)/kit
-metal_ready := $(ECO)/kit/banned.txt $(METAL)/final/$(TOP).def $(METAL)/final/$(TOP).gds
 
 # Corners
 # Slow is extracted with the maximum rules, fast with the minimum and

@@ -1,131 +1,0 @@
-name = "dharana_qm-metal"
-include = "signoff/dharana_qm.limits.toml"
-design = "$metal/design.json"
-patience = 4
-
-# build folders, set by -D for a second build
-[vars]
-build = "build/flow"
-eco = "build/eco"
-metal = "build/metal"
-
-# the change is read and clear (the interface specification, Management),
-# made as a patch to a copy of the RTL and testbench; the patched RTL's
-# synthesis is the reference of the equivalence check
-[files]
-synth = "$metal/synth/dharana_qm.v"
-def = "$metal/final/dharana_qm.def"
-gds = "$metal/final/dharana_qm.gds"
-
-# updated kit, as for the kit-update ECO
-[[corner]]
-name = "ss_100C_1v60"
-role = "slow"
-lib = "$eco/kit/sky130_fd_sc_hd__ss_100C_1v60.lib"
-rcx = "$eco/kit/rules.openrcx.sky130A.max.calibre"
-
-[[corner]]
-name = "tt_025C_1v80"
-role = "typical"
-lib = "$eco/kit/sky130_fd_sc_hd__tt_025C_1v80.lib"
-rcx = "$eco/kit/rules.openrcx.sky130A.nom.calibre"
-
-[[corner]]
-name = "ff_n40C_1v95"
-role = "fast"
-lib = "$eco/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib"
-rcx = "$eco/kit/rules.openrcx.sky130A.min.calibre"
-
-# against the kit-update layout: a metal-only change from spare cells, so
-# every cell stays in its place, fill included, and only signal wiring on
-# met1 to met4 changes
-[frozen]
-start = "$eco/final/dharana_qm.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "the read-and-clear change is made from spare cells that the base holds, by rewiring their pins and the pins they feed; no cell is added, removed, moved or resized"
-
-# the change's size against the kit-update layout, recorded without a bound
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_moved"
-
-[[goal]]
-figure = "nets_rerouted"
-
-# Release 1.2 power goals (the project's own), those of release 1.1's
-# kit-update ECO: logic power at most 47.0 mW, and the workload's power_mw
-# below release 1.0's 185.70 mW on the kit-update layout
-[[goal]]
-figure = "logic_power_mw"
-value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 47.0
-
-[[goal]]
-figure = "power_below_release_1_0_mw"
-value = "power_mw"
-max = 185.69
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dharana_qm.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dharana_qm.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-# scan ports in functional mode, held to the north edge's budget
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM view limits these pins to 0.04 ns, the end of its tables, which no cell drives; the SDC holds them to 0.5 ns"
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-# the slow and fast views are scaled from the kit's typical one by flow/sram_views.py
-lib = { slow = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_tt_025C_1v80.lib", fast = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
-model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-# clock-domain crossings and asynchronous inputs
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_core_n"]
-to = ["u_core_reset_line_sync.stage1_q", "u_core_reset_line_sync.stage2_q", "u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
-reason = "the core reset pin, released through a two-flop reset synchronizer in each domain; in test mode a multiplexer on the static test_mode passes the pin to the clears, and its select never changes with an arm while the design runs"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_line_n"]
-to = ["u_cell_in.u_ready_reset_sync.stage1_q", "u_cell_in.u_ready_reset_sync.stage2_q", "u_cell_in.u_line_reset_sync.stage1_q"]
-reason = "the line reset pin: a reset synchronizer for the port's ready flop, and a two-flop synchronizer that turns it into the synchronous clear of the framing logic. The ready flop's clear is the AND of this reset synchronizer and the core reset synchronized into clk_line; both release only on a clk_line edge, so it cannot pulse. The test-mode multiplexer behind each reset synchronizer has the static select test_mode"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc_fifo.read_gray_q", "u_cdc_fifo.write_gray_q", "u_state_mem.running"]
-reason = "Gray-coded cell pointers of the crossing in each direction, and the core's ready level into the line domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_fifo.g_cell[*].g_word[*].word_q", "u_cdc_fifo.g_cell[*].g_word[*].g_circuit.circuit_q"]
-reason = "whole cells held in the crossing's buffer, one register word behind its own clock gate (cell_words and cell_circuits in the RTL); the core reads a cell only once the synchronized write pointer shows it committed, and the line side rewrites it only once the synchronized read pointer shows it read"
-
-# scan chains are stitched in the layout
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after global placement; in functional mode scan_en and test_mode are 0"
