@@ -117,8 +117,15 @@ $(STAMPS)/1_floorplan.sha: flow/pins_release_1_0.tcl
 # Spare cells are added after global placement
 $(STAMPS)/4_global.sha: flow/spares.tcl
 
+# Repair builds the reset and test enable trees first, and the ECO releases them
+$(STAMPS)/6_repair.sha: flow/reset_tree.tcl
+$(STAMPS)/11_eco.sha: flow/reset_tree.tcl
+
 # From the clock tree on, stages time both sign-off modes
 $(foreach stage,8_cts 9_route_global 10_route_detail 11_eco,$(eval $(STAMPS)/$(stage).sha: flow/scenes.tcl flow/reports.tcl))
+
+# Repair from the tree on keeps the kit-update ECO's margins by group
+$(foreach stage,8_cts 9_route_global 11_eco,$(eval $(STAMPS)/$(stage).sha: flow/margins.tcl))
 
 floorplan: 3_power
 place: 7_place
@@ -190,7 +197,6 @@ outline: $(call layout_db,5_stitch) $(call layout_db,7_place)
 
 include flow/handoff.mk
 include eco/eco.mk
-include eco/metal.mk
 include flow/power.mk
 
 clean:
@@ -200,7 +206,7 @@ clean:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model unit unit-planted bench bench-signoff bench-signoff-metal early
+.PHONY: ci model unit unit-planted bench bench-signoff early
 model:
 	model/run_checks.sh
 
@@ -208,49 +214,45 @@ unit:
 	tests/unit/run_depth_tree.sh
 	tests/unit/run_crossing.sh
 	tests/unit/run_core.sh
+	tests/unit/run_mgmt.sh
 
-# Clock gate enables stuck at 1, stuck at 0 or short of a term, and load
-# conditions kept in front of gated registers left out, in copies of the
-# RTL; about 40 minutes with one build job, since every core fault builds
-# the whole block
+# Clock gate enables stuck at 1, stuck at 0 or short of a term, load
+# conditions kept in front of gated registers left out, and read-and-clear
+# faults, in copies of the RTL; about 40 minutes with one build job, since
+# every core fault builds the whole block
 unit-planted:
 	tests/unit/run_planted.sh
+	tests/unit/run_mgmt_planted.sh
 
+# Run clk_core at the period that design.json gives the sign-off's bench
 bench:
-	tb/run_bench.sh
+	period=$$(python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "clk_core"))') && \
+	  echo "bench: clk_core period $$period ns" && PERIOD_NS=$$period tb/run_bench.sh
 
 # Testbench, coverage and mutants under the sign-off command
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
-# Testbench, coverage and mutants of the patched copy for the metal ECO
-# The configuration's corners name the updated kit and the SRAM views, so
-# both are derived first.
-bench-signoff-metal: metal-source eco-kit views
-	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench-metal
-
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: model unit unit-metal bench-signoff bench-signoff-metal flow-ci check-floorplan early
+ci: model unit bench-signoff flow-ci check-floorplan early
 
-# Full sign-off from a clean build: the frozen layout and both ECOs to GDS,
-# the project's own scripts for what the command does not measure, and the
-# sign-off command on all three
-.PHONY: signoff signoff-frozen signoff-eco signoff-metal release xcheck
+# Full sign-off from a clean build: the frozen layout and the kit-update ECO
+# to GDS, the project's own scripts for what the command does not measure,
+# and the sign-off command on both
+.PHONY: signoff signoff-frozen signoff-eco release xcheck
 SIGNOFF_FLAGS ?= --record
 xcheck:
 	$(XCHECK)
 
 signoff:
-	rm -rf $(BUILD) $(ECO) $(METAL)
+	rm -rf $(BUILD) $(ECO)
 	$(MAKE) gds
 	$(MAKE) signoff-frozen
 	$(MAKE) eco
 	$(MAKE) signoff-eco
-	$(MAKE) metal
-	$(MAKE) signoff-metal
 	$(MAKE) check-handoff
 
 signoff-frozen: $(FINAL)/$(TOP).gds
@@ -261,15 +263,10 @@ signoff-eco: $(ECO_FINAL)/$(TOP).gds
 	$(MAKE) eco-check sram-paths-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-metal: $(METAL_FINAL)/$(TOP).gds
-	$(MAKE) metal-check
-	signoff run signoff/$(TOP)_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# Release bars on all three, after a whole sign-off
+# Release bars on both, after a whole sign-off
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-eco
-	signoff run signoff/$(TOP)_metal.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-metal
 
 # Congestion map at global route for runs/
 .PHONY: congestion-picture

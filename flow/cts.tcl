@@ -390,11 +390,13 @@ proc tap_latencies {taps samples} {
 
 # Even out the taps
 # Each tap's tree is balanced on its own, and the taps with gated branches
-# come latest. An earlier tap gets a buffer or delay cell in front of it for
-# the larger part of its lead, then smaller tap buffers for the rest, until
-# it arrives within clock_balance of the latest tap. A lead too small for
-# any pad and any smaller tap takes the smallest pad, and a tap that then
-# overshoots takes back one size and is left there.
+# come latest. In each round every tap that misses the latest tap by more
+# than clock_balance takes the one step whose nominal delay comes nearest
+# its miss: a new pad in front of it, a pad of its own changed to the next
+# slower or faster kind (with the smallest pad added where that comes
+# nearer), or the tap buffer one size smaller or larger.
+# Taking back a whole size when a tap overshot, as before, left one tap
+# 0.13 ns late and another 0.06 ns early with no step small enough.
 set samples {}
 foreach tap $taps {
   dict set samples [$tap getName] [tap_sample $tap]
@@ -403,52 +405,88 @@ estimate_parasitics -placement
 set latencies [tap_latencies $taps $samples]
 set target [tcl::mathfunc::max {*}[dict values $latencies]]
 puts [format "cts: taps arrive from %.3f to %.3f ns at the slow corner" [tcl::mathfunc::min {*}[dict values $latencies]] $target]
-set pads [lsort -real -index 1 -decreasing $clock_pads]
+set pad_kinds [lmap item [lsort -real -index 1 $clock_pads] { lindex $item 0 }]
+set pad_delays [lmap item [lsort -real -index 1 $clock_pads] { lindex $item 1 }]
 set larger [lreverse $clock_tap_smaller]
-set settled {}
-for {set round 0} {$round < 6} {incr round} {
+set tap_pads {}
+for {set round 0} {$round < 8} {incr round} {
   set changed 0
   foreach tap $taps {
     set driver [net_driver $tap]
     set name [$driver getName]
     set lead [expr {$target - [dict get $latencies [$tap getName]]}]
+    if {abs($lead) <= $clock_balance} {
+      continue
+    }
+
+    # List the steps with their nominal delays
     set cell [[$driver getMaster] getName]
-    if {$lead < -$clock_balance && [dict exists $larger $cell] && $name ni $settled} {
-      replace_cell $driver [dict get $larger $cell]
-      lappend settled $name
-      puts [format "cts: %s arrives %.3f ns late, now %s" $name [expr {-$lead}] [dict get $larger $cell]]
-      incr changed
-      continue
-    }
-    if {$lead <= $clock_balance || $name in $settled} {
-      continue
-    }
-    set pad ""
-    foreach item $pads {
-      if {$pad eq "" && [lindex $item 1] <= $lead + $clock_balance} {
-        set pad [lindex $item 0]
+    set steps {}
+    if {$lead > 0} {
+      foreach kind $pad_kinds delay $pad_delays {
+        lappend steps [list pad $kind $delay]
       }
     }
-    if {$pad eq "" && ![dict exists $clock_tap_smaller $cell] && $lead > [lindex $pads end 1] / 2} {
-      set pad [lindex $pads end 0]
+    if {[dict exists $tap_pads $name]} {
+      set pad [lindex [dict get $tap_pads $name] end]
+      set index [lsearch $pad_kinds [[$pad getMaster] getName]]
+      if {$index + 1 < [llength $pad_kinds]} {
+        lappend steps [list swap [lindex $pad_kinds $index+1] [expr {[lindex $pad_delays $index+1] - [lindex $pad_delays $index]}]]
+      }
+      if {$index > 0} {
+        set faster [expr {[lindex $pad_delays $index-1] - [lindex $pad_delays $index]}]
+        lappend steps [list swap [lindex $pad_kinds $index-1] $faster]
+        lappend steps [list trim [lindex $pad_kinds $index-1] [expr {$faster + [lindex $pad_delays 0]}]]
+      }
     }
-    if {$pad ne ""} {
-      set box [$driver getBBox]
-      insert_buffer -buffer_cell $pad -load_pins [get_pins $name/A] -location [list [um [$box xMin]] [um [$box yMin]]] \
-        -buffer_name ${name}_pad -net_name ${name}_padded
-      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend trunk [$iterm getInst]
+    if {[dict exists $clock_tap_smaller $cell] && [dict get $clock_tap_smaller $cell] ne $cell} {
+      lappend steps [list size [dict get $clock_tap_smaller $cell] $clock_tap_step]
+    }
+    if {[dict exists $larger $cell] && [dict get $larger $cell] ne $cell} {
+      lappend steps [list size [dict get $larger $cell] -$clock_tap_step]
+    }
+
+    # Take the step that leaves the smallest miss, if it leaves less
+    set best ""
+    set best_miss [expr {abs($lead)}]
+    foreach step $steps {
+      set miss [expr {abs($lead - [lindex $step 2])}]
+      if {$miss < $best_miss - 0.005} {
+        set best $step
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best kind master delay
+    if {$kind eq "trim"} {
+      replace_cell [lindex [dict get $tap_pads $name] end] $master
+      set master [lindex $pad_kinds 0]
+      set kind pad
+    }
+    switch $kind {
+      pad {
+        set box [$driver getBBox]
+        set count [expr {[dict exists $tap_pads $name] ? [llength [dict get $tap_pads $name]] : 0}]
+        insert_buffer -buffer_cell $master -load_pins [get_pins $name/A] -location [list [um [$box xMin]] [um [$box yMin]]] \
+          -buffer_name ${name}_pad$count -net_name ${name}_padded$count
+        foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend trunk [$iterm getInst]
+            dict lappend tap_pads $name [$iterm getInst]
+          }
         }
       }
-      puts [format "cts: %s arrives %.3f ns early, padded with %s" $name $lead $pad]
-      incr changed
-    } elseif {[dict exists $clock_tap_smaller $cell]} {
-      set smaller [dict get $clock_tap_smaller $cell]
-      replace_cell $driver $smaller
-      puts [format "cts: %s arrives %.3f ns early, now %s" $name $lead $smaller]
-      incr changed
+      swap {
+        replace_cell [lindex [dict get $tap_pads $name] end] $master
+      }
+      size {
+        replace_cell $driver $master
+      }
     }
+    puts [format "cts: %s misses by %+.3f ns, %s %s" $name $lead $kind $master]
+    incr changed
   }
   if {!$changed} {
     break
@@ -474,10 +512,12 @@ foreach tap $taps {
 # takes one such SRAM pin only, so that the branches it gains stay short
 # enough for the slew limit: three read clocks moved onto one tap's output
 # net, 800 to 1,200 um from its driver, read up to 1.25 ns of slew after
-# routing.
+# routing. A pin with no such net gets a buffer of its own instead.
 set sram_read_lead 0.30
 set sram_read_slack 1.0
 set sram_read_reach 300
+set sram_branch_cell sky130_fd_sc_hd__clkbuf_16
+set sram_branch_delay 0.25
 set sram_read_nets {}
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -567,9 +607,32 @@ foreach inst $srams {
         set best $net
       }
     }
-    dict set sram_read_nets [$best getName] 1
     set old [$iterm getNet]
     set old_name [$old getName]
+
+    # Give the pin a branch of its own where no net lies within reach
+    # A clock buffer beside the driver of the net that arrives nearest the
+    # aim less the branch's own delay drives the wire to the pin alone, so
+    # the net it taps gains one pin and no wire.
+    if {$best eq $old} {
+      set source ""
+      foreach net [same_sense_nets $iterm] {
+        set arrival [net_arrival $net]
+        if {$arrival eq "" || [net_driver $net] eq "NULL"} {
+          continue
+        }
+        if {$source eq "" || abs($arrival + $sram_branch_delay - $aim) < abs([net_arrival $source] + $sram_branch_delay - $aim)} {
+          set source $net
+        }
+      }
+      if {$source ne "" && [net_arrival $source] + $sram_branch_delay < [net_arrival $old] - $clock_balance} {
+        set box [[net_driver $source] getBBox]
+        set best [trunk_cell [string map {. _} [$inst getName]]_$pin_name $sram_branch_cell \
+          [um [$box xMin]] [um [$box yMin]] $source]
+      }
+    }
+
+    dict set sram_read_nets [$best getName] 1
     if {$best ne $old} {
       $iterm disconnect
       $iterm connect $best
@@ -603,7 +666,10 @@ estimate_parasitics -placement
 # Repair limits, then setup and hold in both modes
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -placement
+source flow/margins.tcl
+hold_group_margins
 repair_timing -setup -setup_margin $setup_margin
+release_group_margins
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -41,8 +41,50 @@ foreach scene $::scenes {
 puts "eco: $failing failing endpoints on the routed layout"
 report_limit_violations
 incr failing [limit_violations]
+source flow/margins.tcl
+hold_group_margins
 set short [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $setup_margin]]
-puts "eco: $short endpoints within the setup margin of [format %.2f $setup_margin] ns"
+puts "eco: $short endpoints within their setup margins"
+
+# Release the reset and test enable trees
+# The repair stage holds them against setup repair. Released here, the
+# ECO's design repair can mend a tree net that routed long, and the router
+# rewires a held net whose pins moved, where it patched the old wire into
+# loops. The test controls reach the multiplexers and clock gates through
+# port buffers, so each tree's root is found by tracing back through them.
+source flow/reset_tree.tcl
+proc source_net {net} {
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || ![regexp {__(buf|clkbuf)_} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return $net
+    }
+    set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
+  }
+}
+set tree_roots {scan_en}
+foreach register [get_cells *reset_sync.stage2_q*] {
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $register]/Q]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set select [get_pins -quiet [get_full_name $cell]/S]
+    if {$select ne "" && [get_full_name [source_net [get_nets -of_objects $select]]] eq "test_mode"} {
+      lappend tree_roots [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] -filter "name == SCE"] {
+  lappend tree_roots [get_full_name [source_net [get_nets -of_objects $pin]]]
+}
+set tree_nets {}
+set tree_buffers {}
+foreach net [lsort -unique $tree_roots] {
+  lassign [tree_objects $net] nets buffers
+  lappend tree_nets {*}$nets
+  lappend tree_buffers {*}$buffers
+}
+unset_dont_touch [get_nets $tree_nets]
+unset_dont_touch [get_cells $tree_buffers]
+puts "eco: [llength $tree_nets] tree nets and [llength $tree_buffers] tree buffers released"
 
 # Repair what still fails or lacks the setup margin, and route the changes
 # The margin is kept for the kit-update ECO, which costs the worst paths
@@ -80,6 +122,7 @@ if {$failing || $short} {
   }
   extract_scenes $::env(OUTPUT)
 }
+release_group_margins
 
 # Check the route
 detailed_route -check_only -output_drc $::env(REPORTS)/eco_drc.rpt

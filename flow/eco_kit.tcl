@@ -260,18 +260,6 @@ set_opt_config -area_per_period 20
 # setup repair, sizing alone, left it in place.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 
-# Keep room on the event counters for the metal ECO
-# Release 1.2's read and clear is made on this layout from spare cells and
-# puts a two-input gate in front of every event counter bit, which cost
-# the top bit 0.6 ns at the slow corner with its wires. The repair sees those
-# registers with that much more setup uncertainty, and the reports after it
-# with the SDC's own.
-set metal_reserve 0.65
-set reserved_pins [get_pins -of_objects [get_cells {u_mgmt.dropped_q* u_mgmt.pushed_out_q*}] -filter "name == CLK"]
-set_mode func
-set_clock_uncertainty -setup [expr {0.30 + $metal_reserve}] $reserved_pins
-puts "eco_kit: [llength $reserved_pins] event counter registers repaired with $metal_reserve ns of setup in reserve"
-
 # Count what a round is judged by
 proc round_figures {} {
   lassign [count_limit_violators] limits clock_limits
@@ -399,8 +387,6 @@ for {set round 1} {1} {incr round} {
 puts "eco_kit: repair ends on round $best_round"
 
 set_opt_config -area_per_period 1.2
-set_mode func
-unset_clock_uncertainty -setup $reserved_pins
 foreach mode {func shift flow} {
   set_mode $mode
   set_max_transition $slew_limit [current_design]

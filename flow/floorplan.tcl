@@ -196,6 +196,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $placed_pins pins placed from release 1.0's table"
 
+# Hold the east port and skid registers at the east pins
+# The holding FIFO that feeds the east port lies at the west end of the
+# channel, and placed between the two the port registers took 2.3 ns of
+# wire to their pins, against the 4.0 ns that the east budget leaves at
+# 9.0 ns. At the pins, the long wire lies ahead of the registers, where it
+# has a whole cycle.
+set east_low 1e9
+set east_high -1e9
+foreach bterm [$block getBTerms] {
+  if {[string match cm_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set east_low [expr {min($east_low, [$box yMin] / double($dbu))}]
+    set east_high [expr {max($east_high, [$box yMax] / double($dbu))}]
+  }
+}
+set region [odb::dbRegion_create $block u_east_out.port]
+odb::dbBox_create $region [expr {round(($core_right - $east_port_width) * $dbu)}] \
+  [expr {round(($east_low - $east_port_reach) * $dbu)}] [expr {round($core_right * $dbu)}] \
+  [expr {round(($east_high + $east_port_reach) * $dbu)}]
+set group [odb::dbGroup_create $region u_east_out.port]
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_east_out\.(cm_|skid_|port_last_q|cell_sent)} $name] && [[$inst getMaster] isSequential]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count == 0} {
+  error "floorplan: no east port registers found"
+}
+puts [format "floorplan: %d east port registers held at x %.1f to %.1f, y %.1f to %.1f" $count \
+  [expr {$core_right - $east_port_width}] $core_right [expr {$east_low - $east_port_reach}] [expr {$east_high + $east_port_reach}]]
+
 # Cut rows around the macros and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 

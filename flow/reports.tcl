@@ -37,7 +37,8 @@ proc port_register_clock_pins {patterns} {
 # Report port register skew and SRAM clock pins against the mean arrival
 proc report_clock_arrivals {file_name} {
   set report [open $file_name w]
-  foreach {clock period patterns} {clk_core 10.0 {cm_* sch_*} clk_line 12.86 {cin_*}} {
+  foreach {clock patterns} {clk_core {cm_* sch_*} clk_line {cin_*}} {
+    set period [get_property [lindex [get_clocks $clock] 0] period]
     set pins [port_register_clock_pins $patterns]
     foreach scene {func_slow func_fast} {
       set mean [mean_clock_arrival $clock $scene]

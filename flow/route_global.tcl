@@ -35,7 +35,10 @@ report_scene_slack $::env(REPORTS)/route_global_slack_before.rpt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -global_routing
+source flow/margins.tcl
+hold_group_margins
 repair_timing -setup -setup_margin $setup_margin
+release_group_margins
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion.rpt

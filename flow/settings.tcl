@@ -16,6 +16,10 @@ set macro_halo_y 2.0
 set hold_ram_west_space 160.0
 set hold_strip_width 40.0
 
+# East port registers, held beside their pins
+set east_port_width 40.0
+set east_port_reach 30.0
+
 # Cells
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -71,6 +75,7 @@ set clock_pads {
 }
 set clock_tap_smaller {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set clock_balance 0.04
+set clock_tap_step 0.05
 
 # Next smaller size of each clock cell, for nets near the slew limit
 set clock_cell_smaller {
@@ -84,12 +89,11 @@ set clock_max_skew 0.10
 set clock_buffer sky130_fd_sc_hd__clkbuf_4
 set hold_margin 0.10
 
-# Setup repair after the tree keeps this much in hand. The kit-update ECO
-# costs the frozen layout's worst paths time: in release 1.1, 0.37 ns on
-# the comparison tree's gate enables (extraction 12% up and the banned
-# one-drive AOI and OAI cells swapped for their wider, higher-input-load
-# twins), and sizing alone in the ECO did not win it back.
-set setup_margin 0.5
+# Setup repair after the tree keeps this much in hand, and more on the
+# groups that flow/margins.tcl names, for the kit-update ECO. Ports and the
+# clock gates outside the tree lost up to 0.30 ns in release 1.2's ECO.
+set setup_margin 0.35
+set core_setup_uncertainty 0.30
 
 # Limits
 # Repair keeps 10% in hand on slew and load, since sign-off's extraction
