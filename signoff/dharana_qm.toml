@@ -11,20 +11,21 @@ synth = "$build/synth/dharana_qm.v"
 def = "$build/final/dharana_qm.def"
 gds = "$build/final/dharana_qm.gds"
 
-# Release 1.1 power goals (the project's own, beside the specification's
-# limits): logic power, the sum of the sign-off's clock, sequential and
-# combinational power for the workload at the typical corner, at most 80%
-# of release 1.0's 57.26 mW on this configuration, and the workload's
-# power_mw below release 1.0's 184.24 mW (sign-off runs at 857c40e)
+# Release 1.3 goals (the project's own, beside the specification's limits)
+# The speed grade runs clk_core at 9.0 ns in func mode, within the limits'
+# longest period of 10 ns. Logic power is the sum of the sign-off's clock,
+# sequential and combinational power for the workload at the typical corner.
+# Its bound is release 1.2's 40.96 mW on the frozen layout (sign-off run at
+# 73b0566) scaled by 10/9 for the faster clock, plus 5%.
+[[goal]]
+figure = "speed_grade_period_ns"
+value = "period_ns"
+max = 9.0
+
 [[goal]]
 figure = "logic_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 45.8
-
-[[goal]]
-figure = "power_below_release_1_0_mw"
-value = "power_mw"
-max = 184.23
+max = 47.8
 
 [[mode]]
 name = "func"
