@@ -707,3 +707,314 @@ the base layout.
        the net that all of them share, or on each copy.
      - equivalence of the ECO netlist with the patched RTL (functional
        constants); read-and-clear bench with ``test_enable`` 0
+
+Release 1.3
+-----------
+
+Release 1.3 runs ``clk_core`` at 9.0 ns and changes three timing structures.
+First, each stage of the comparison tree now loads one cycle after any counter
+or stage below it has loaded. Before, it loaded when its winner differed from
+the value it held. The change adds ``updating`` to ``qm_depth`` and
+``load_q`` to every stage. Second, the walk's port-1 read data are registered
+beside each link bank (``walk_field_q``), and the bank is selected after that
+register. ``current_q``, ``examined_eof_q`` and ``examined_clp_q`` in
+``qm_pushout`` become wires of ``walk_entry``. Third, the core reset, scan
+enable and test enable nets are built as buffer trees in the repair stage and
+held to the ECO.
+
+The two RTL changes were reviewed against the requirements, the interface
+specification and the plan by working the cases below cycle by cycle through
+release 1.2's and release 1.3's RTL. The review also covers the depth
+counter's next-value multiplexer, which came into ``qm_depth`` while the review
+was under way. For the trees, ``flow/reset_tree.tcl``, ``flow/repair.tcl``,
+``flow/eco.tcl``, the constraints, the record of the trees in runs/ and the
+repair log and synthesized netlist of a development build of release 1.3 were
+read. The flow was not run for the review.
+
+Three lockstep benches ran release 1.2's units and release 1.3's units side by
+side on the same inputs. Each bench used the simulator's four-state mode, and
+changed the test enable and the resets inside a cycle. No bench is kept in the
+project:
+
+* The tree bench compared every counter, every stage register and both outputs
+  twice a cycle. It ran at 200, 352 and 512 circuits, with 200,000 random
+  cycles each and the directed cases below.
+* The link bench compared ``walk_entry`` with release 1.2's three registers,
+  and port 0's read data. It ran three seeds of 200,000 cycles, with a walk
+  read every cycle or every other cycle and about 640 resets per seed.
+* The whole-block bench compared every port, every output of
+  ``qm_pushout`` with its state, count, head, tail, examined slot and kept
+  CLP, both tree outputs, the counters and port 0's read data twice a
+  cycle. Its four runs at 352 and 200 circuits cover about 16.5 million core
+  cycles with 5,174 walks.
+
+No bench showed a difference in functional mode, in test mode or around a
+reset. There are two exceptions. The first is the shifted states that the
+tree bench deposits for R1.3-6. The second is the case of R1.3-11, where the
+value differs at no port and in no register that remains. Each bench was
+seen to fail on planted faults. The tree bench failed on five of them and the
+link bench on three. The whole-block bench failed on four, among them one that
+only a kept EOF cell can show.
+
+The depth and tree unit test (352 circuits) and the core unit test
+(``smoke`` and ``walk_offsets``) were run on the working tree and passed. The
+following were not run for the review: the testbench, ``make unit-planted``,
+the four-state check, synthesis, the layout flow and the sign-off.
+
+One case fails only outside functional use (R1.3-6), and three defects lie
+in the text and the flow (R1.3-13, R1.3-15 and R1.3-16). The timing cases rest
+on the sign-off's slack check of release 1.3, which has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.3-1
+     - An enqueue on circuit 5 is on its bus in cycle c. In c+1
+       ``enqueue_hit_q`` of group 0 is set, so ``updating[5]`` is 1, and
+       counter 5 changes at the edge that ends c+1. ``load_q`` of the level-2
+       node of circuits 4 to 7 is 1 in c+2, and the node loads at the edge that
+       ends c+2. That is the edge at which release 1.2's compare would have
+       enabled it. Each stage above loads one edge later, so at 352 circuits
+       ``max_circuit`` shows the change in cycle c+7 in both releases.
+     - none
+     - No change needed. ``updating`` is known one cycle before the counter
+       changes, so ``load_q`` lines up with the first cycle in which the new
+       value reaches the node. A counter changes only when ``updating`` is 1,
+       and a stage only when its ``load_q`` is 1, so by induction from reset
+       every stage holds the winner of its children in the cycle before.
+     - tree bench, 200,000 random cycles at each size with every stage
+       register compared. A copy whose ``updating`` left out the push-out
+       decrement failed at cycle 6,739 ("stage level 2 node 76 (from 304):
+       HEAD circuit 304 depth 0, new circuit 307 depth 1")
+   * - R1.3-2
+     - (a) An enqueue and a dequeue of circuit 5 in one cycle leave it at 5,
+       and all three buses on it give -1. (b) Circuit 5 rises at edge n and 4
+       at edge n+1. (c) Circuits 4 and 7 change in one cycle. In (a) every
+       stage on the path loads its unchanged winner, where release 1.2 passed
+       no pulse. In (b) the node loads at n+1 and n+2, each time with the
+       winner of that cycle. In (c) one ``load_q`` covers both, and the final
+       winner is taken.
+     - none
+     - No change needed. A load that leaves the value as it was is harmless,
+       and the tie rule stays in the compare. The pulses roughly double:
+       release 1.2 gave 563,988 and 1.3 gave 1,163,520 in the 352-circuit run
+       (367,460 against 836,661 at 200 circuits).
+     - tree bench, directed cases (+1 -1 and +1 -1 -1 on circuit 5, ties at
+       351, 320, 256 and 255) and random traffic with 36,477 cycles of an
+       enqueue and a dequeue on one counter, 2,812 with all three buses on
+       one counter and 62,067 back-to-back enqueues on one counter. Copies
+       whose through nodes or ``load_q`` left out the right child failed at
+       cycles 6 and 70
+   * - R1.3-3
+     - Circuit 0 takes management responses, and circuits at or above
+       ``CIRCUITS`` have no counter. Leaf 0 and the padding leaves are
+       constant 0 with ``node_next`` 0, so a counter-0 update loads no stage,
+       as release 1.2 loaded none. At 352 circuits the partial nodes of 320 to
+       351 (level 6) and 256 to 351 (level 8) take ``load_q`` from their one
+       real child, because the padding half gives 0.
+     - none
+     - No change needed.
+     - tree bench, 63 to 4,952 circuit-0 updates a run and uniform traffic on
+       0 to 511. A copy whose root gate never opened failed at cycle 1
+   * - R1.3-4
+     - ``rst_core_n`` falls in mid-traffic with ``load_q`` 1 on a path. Every
+       counter, stage, ``load_q``, ``enqueue_hit_q``, ``dequeue_hit_q`` and
+       ``pushout_hit_q`` clear at once. The offsets have no reset, but
+       ``updating`` is 0 behind the cleared hits. After release every stage
+       holds depth 0 and its first index, which is the winner of zero
+       counters, and no ``load_q`` is set before the first update.
+     - none
+     - No change needed.
+     - tree bench (33 to 47 resets inside a cycle per run, 1 to 10 cycles
+       long); whole-block bench (32 core resets); the unit test's reset in
+       mid-traffic
+   * - R1.3-5
+     - ``test_mode`` is 1 and ``scan_en`` 0 in traffic, so every stage gate
+       passes every edge and the stages load their winners, as in release
+       1.2. ``load_q`` still follows the loads below. When the test enable
+       falls inside a cycle, the latch takes the new enable in the next low
+       phase, and the invariant of R1.3-1 already holds.
+     - none
+     - No change needed.
+     - tree bench, 67 to 81 test enable spans of 1 to 40 cycles, changed
+       inside a cycle; whole-block bench, 485 ``test_mode`` spans, 9,070
+       cycles of them during walks
+   * - R1.3-6
+     - A scan shift ends and ``test_mode`` falls with no capture cycle and no
+       core reset. The shift has left circuit 101 depth 9 in the five stages
+       on 101's path, and every counter is 0. Release 1.2 reloads the level-2
+       node at the first edge (100, 0) and shows circuit 0 depth 0 from cycle
+       5. Release 1.3 has no ``load_q`` set, and shows 101 depth 9 until
+       circuit 100 to 103 is updated (cycle 32 in the trace, after an enqueue
+       on 102 in cycle 25). Meanwhile three enqueues on 40 do not clear it.
+       Push-out would take 101 in each cell time, read depth 0, and return no
+       slot.
+     - low
+     - Specify that a core reset of the minimum length must follow test mode
+       before functional use. Both releases need that reset, because the
+       shift also leaves every counter, queue register and pointer with
+       shifted data. Release 1.2's tree only re-derived its stages from
+       counters that were wrong too. No RTL change. ``load_q`` is itself a
+       scan flop, so a term in front of it cannot restore the stages. As
+       many capture cycles (``scan_en`` low, ``test_mode`` high) as the tree
+       has stages (five at 352 circuits) realign the stages with the
+       counters.
+     - tree bench, scan cases, with random stage and ``load_q`` contents
+       deposited in both trees. With no capture cycle, 35 to 38 of 40 cycles
+       differ at the root. With one capture cycle, 0 to 38 differ, depending
+       on the deposited values. With five, none differ
+   * - R1.3-7
+     - The counter's next value is now picked by the 2-bit change from
+       ``depth_q + 1``, ``depth_q - 1``, ``depth_q - 2`` and ``depth_q``, in
+       place of the adder. The codes 01, 11, 10 and 00 give the adder's
+       13-bit result for +1, -1, -2 and 0. The underflow and overflow
+       assertions still test ``sum``.
+     - none
+     - No change needed.
+     - tree bench, every counter compared twice a cycle (counters at 4,096
+       and -2 on one counter included). A copy that took -1 for code 10
+       failed at cycle 4,214 ("depth vectors differ")
+   * - R1.3-8
+     - A walk reads slot s in cycle t (``walk_valid``, one-hot
+       ``port1_enable``). The bank returns the entry after the falling edge
+       of t+1. At the edge that ends t+1, ``walk_field_q`` of every bank takes
+       its bits 29:16, and ``walk_select_q`` takes ``walk_read_q``, so
+       ``walk_entry`` holds {CLP, EOF, prev} of s through cycle t+2. Release
+       1.2 registered the same selected bits into ``current_q``,
+       ``examined_eof_q`` and ``examined_clp_q`` at the same edge. In t+2
+       both releases examine s and read prev. In t+3 both give 0, because no
+       read was made in t+1.
+     - none
+     - No change needed. ``walk_entry`` equals release 1.2's three registers
+       in every cycle after the first edge of a reset.
+     - link bench, 135,000 reads a seed (86,000 back to back, 27,000 on the
+       word of the latest port-0 write); whole-block bench, 38,265 walk reads,
+       30,808 claims, 2,448 stops at an EOF, 422 stops at count zero and 5 kept
+       EOF cells. Copies with the select one cycle early, with bits 28:15
+       taken, or with two banks' selects swapped failed the link bench. Copies
+       with EOF or CLP taken from the other bit in ``qm_pushout`` failed the
+       whole-block bench, as did the early select. The CLP copy failed only at
+       cycle 2,664,032, at a kept EOF cell
+   * - R1.3-9
+     - A walk closes, and the next victim's first read comes 40 cycles or less
+       after the close. The first read takes ``tail_q``, because
+       ``first_read_q`` is set at capture, and ``walk_entry`` is not used
+       before the first read returns. ``read_cycle_q`` restarts at 0 at
+       capture, so reads stay two cycles apart.
+     - none
+     - No change needed.
+     - whole-block bench, 401 walks within 40 cycles of the previous close,
+       157 walk steps with a dequeue of the victim
+   * - R1.3-10
+     - At power-up ``walk_field_q`` and the banks' port-1 data are unknown, as
+       release 1.2's ``current_q`` was. ``walk_select_q`` clears with the
+       reset, so ``walk_entry`` is 0, and ``walk_slot`` follows ``tail_q`` or 0
+       while ``walk_valid`` is 0.
+     - none
+     - No change needed.
+     - link and whole-block benches in four-state mode (no unknown control
+       output of release 1.3 after the first edge of reset); the four-state
+       check (not run here)
+   * - R1.3-11
+     - ``rst_core_n`` falls in the cycle after a walk read, while its select is
+       live. Release 1.3's ``walk_entry`` is 0 at once. Release 1.2's
+       ``current_q`` kept the pre-reset pointer until the next edge, and its
+       ``walk_slot`` with it. ``state_q`` clears at once in both, so
+       ``walk_valid`` and ``port1_enable`` are 0 and the bank reads nothing.
+     - none
+     - No change needed. Only the unused port-1 address differs, for less
+       than a cycle.
+     - link bench (419 to 452 resets per seed with a read's select live, 371
+       to 425 samples per seed in the difference); whole-block bench (15 core
+       resets with a walk read's select live, 1 or 2 such samples per run)
+   * - R1.3-12
+     - Release 1.2's loop ran from the banks' data after the falling edge,
+       through the 8-way select and across the die, into ``current_q`` in
+       half a cycle. Release 1.3 splits it. The data reach ``walk_field_q``
+       beside the bank in half a cycle. A full cycle then runs from
+       ``walk_field_q`` through the select to ``qm_pushout`` and back as
+       ``walk_slot`` to every bank's port-1 address and enable. It also feeds
+       ``stop_eof``, ``claim`` and ``count_q``. That path crosses the channel
+       twice. The tree's gate enables now start at ``load_q``, a flop that
+       drives only its gate.
+     - none
+     - No change needed while the slack check holds. Keep ``walk_field_q``
+       beside its bank, because its D pins sit on the macro's ``dout1``.
+     - the sign-off's setup check of release 1.3 at ss, frozen and ECO (not
+       run yet)
+   * - R1.3-13
+     - The plan's release 1.1 table still gives the tree's enable as "the
+       node's winner or winner depth differs from the value held", with the
+       enable path that went with it.
+     - low
+     - Describe ``load_q`` and ``updating``, the extra pulses of R1.3-2 and
+       the scan rule of R1.3-6 in the plan.
+     - review of the text
+   * - R1.3-14
+     - The core reset is released from ``u_core_reset_sync`` through the
+       test-mode multiplexer and the tree to its clear pins. The repair log of
+       a development build of release 1.3 shows the tree built on that net
+       with 7,004 sinks. That is 127 more than release 1.2's 6,877: 119
+       ``load_q`` and 8 ``walk_read_q``, all of them 0 from reset through the
+       520-cycle initialization. The record of the trees (a development run
+       of release 1.2) gives insertion of 1.97 to 4.60 ns at ss, and recovery
+       of +4.026 ns (func ss) at 10 ns. The path does not depend on the period,
+       so about +3.0 ns is left at 9 ns. Removal (+0.627 ns at func ff) and
+       the shift bound of 10 ns from ``rst_core_n`` (+2.477 ns) do not change
+       with the period.
+     - none
+     - No change needed while the slack check holds. The ECO releases the
+       trees to its repair, so the ECO layout's recovery and removal must be
+       read as well.
+     - the sign-off's recovery and removal checks of release 1.3 at ss and
+       ff, frozen and ECO (not run yet)
+   * - R1.3-15
+     - ``reset_nets`` finds a reset by ``*reset_sync.stage2_q*`` and a
+       multiplexer whose select is ``test_mode``, and builds the tree on that
+       multiplexer's output net. In the synthesized netlist of that development
+       build, synthesis mapped the core reset's multiplexer as ``mux2_1``. It
+       mapped the other two as ``mux2i_1``, followed by an inverter or a NOR.
+       The pattern misses ``u_core_reset_line_sync``, so the log lists one
+       line-domain reset (1 sink), not two. If the core reset's multiplexer
+       were mapped inverting, ``build_tree`` would find only the cells behind
+       it and print "left to repair". The 7,004 pins would go back to repair's
+       chains, which in release 1.2's base were 26 deep with recovery +1.614 ns
+       at 10 ns. No step would fail.
+     - low
+     - Follow the multiplexer's output through inverters and buffers to the
+       net that carries the clear pins. Stop the repair stage when the core
+       reset gets no tree of at least 1,000 sinks. Match
+       ``*reset*sync.stage2_q*``, and use the same rule in ``flow/eco.tcl``.
+     - the repair stage stops when the net behind ``u_core_reset_sync``'s
+       multiplexer has fewer than 1,000 sinks (``flow/repair.tcl``); the
+       other two rules were not taken
+   * - R1.3-16
+     - The constraints bound ``rst_core_n`` and ``rst_line_n`` with
+       ``set_max_delay 10.0`` under the comment "to one core period", while
+       the core period is now 9.0 ns. In ``func`` the pins reach only the
+       synchronizers' asynchronous pins (``test_mode`` is 0). The release
+       runs on the synchronized reset, so the value does not change the
+       release cycle.
+     - low
+     - Keep 10 ns, the figure that the integration notes give, and change
+       the comment to say 10 ns.
+     - review of the text
+   * - R1.3-17
+     - The trees are built in the repair stage, after the chains are
+       stitched. They insert only buffers on the scan enable (12,250 sinks,
+       225 more than release 1.2 with ``load_q``, ``walk_field_q`` and
+       ``walk_read_q``), the test enable (238 gate pins) and the resets, so
+       chain order and length are unchanged. Both sign-off modes hold
+       ``test_mode`` and ``scan_en`` constant, so the scan enable's settling
+       after the shift is untimed in both releases. Its insertion in release
+       1.2's record, 2.93 to 5.73 ns at ss, fits the 40 ns shift cycle.
+     - none
+     - No change needed.
+     - the floorplan check's chain count and the scan shift simulation on
+       the release 1.3 layout (not run here)

@@ -177,6 +177,9 @@ while valid is high and ready is low. ``sch_rsp_valid`` has no ready, so the
 scheduler must take every response. In functional mode ``test_mode`` and
 ``scan_en`` are held at 0, and ``scan_out`` is 0 in the RTL. The scan chains
 are stitched in the layout, and ``scan_in[i]`` then feeds ``scan_out[i]``.
+A scan shift leaves every register, queue and counter in an arbitrary
+state, so both resets must be asserted after test mode and before the
+block is used again.
 
 Cells
 -----

@@ -313,10 +313,11 @@ scheduled state read-modify-write that sets the push-out mark and, if the
 tail frame is still arriving, the discarding flag. The walk keeps the
 victim's live head and linked count in registers, and every dequeue of the
 victim during the walk goes through them. The walk goes back from the tail
-over the previous pointers on port 1 of the eight link banks: address
-register, bank, read data after the falling edge, eight-way multiplexer,
-register. That loop cannot be pipelined, so ``qm_pushout`` sits at the
-centroid of the link banks. Each step returns one slot to the free list and
+over the previous pointers on port 1 of the eight link banks: address,
+bank, read data after the falling edge, a register beside the bank, then
+the eight-way multiplexer on a registered select and the next address in
+the following cycle. That loop cannot be pipelined further, so
+``qm_pushout`` sits at the centroid of the link banks. Each step returns one slot to the free list and
 decrements the depth. The walk ends at the previous frame's EOF cell, which
 becomes the tail, or when the count reaches zero. If the frame is partly
 dequeued its EOF cell is kept. Its closing state write keeps the head that
@@ -486,10 +487,12 @@ registers, and its ``clk1`` faces the channel and joins the column that holds
 it. Every gated branch behind a clock gate gets its tree first, in a call of
 its own, and the taps' trees after it, so that the builder counts each
 gate's tree and balances the gate against the registers beside it. Since
-the builder balances each tap on its own, the flow then evens out the taps:
-an earlier tap gets a buffer or delay cell in front of it, then smaller tap
-buffers, until its mean arrival at the slow corner is within 40 ps of the
-latest tap's. Every tap, and so every macro, then sees about the latency of
+the builder balances each tap on its own, the flow then evens out the taps
+against the latest one. In each round every tap that misses by more than
+40 ps at the slow corner takes the one step whose nominal delay leaves the
+smallest miss: a buffer or delay cell in front of it, one of its own pads
+changed to the next slower or faster kind (with a ``clkbuf_16`` pad added
+where that comes nearer), or the tap buffer a size smaller or larger. Every tap, and so every macro, then sees about the latency of
 the registers that it talks to. The builder's own nets keep 10% of the
 0.5 ns slew limit in hand.
 
@@ -670,6 +673,7 @@ gates (``test_mode | scan_en``).
      - ``depth_q`` and ``index_q`` of every stage node (1,870 flops)
      - 119, one per node
      - the node's winner or winner depth differs from the value held
+       (release 1.3: a counter or stage below loaded at the last edge)
    * - ``qm_mgmt``
      - ``dropped_q``, ``pushed_out_q``, ``command_q`` and the eight response
        registers (333 flops)
@@ -879,7 +883,8 @@ worse (runs/eco_timing_1_2.rst). The kit-update ECO keeps the best of its
 repair rounds. It also repairs the 64 event counter registers with 0.65 ns
 more setup uncertainty than the SDC's, the cost that the read-and-clear
 gates put on the pushed-out counter's top bit, so that the metal ECO finds
-that room in the layout (runs/metal_eco.rst).
+that room in the layout (runs/metal_eco.rst). Release 1.3 carries read and
+clear in the RTL and takes that reserve out.
 
 The clock tree is built and its taps evened on estimates made with the
 slow extraction rules, which cut the sign-off's skew from 0.374 to
@@ -890,7 +895,10 @@ the hold into that port allows it (runs/clock_skew_1_2.rst). Such a net's
 driver must lie within 300 um of the pin, and a net takes one such pin
 only: on the base with clustered spares, three read clocks went to one
 tap's output net 800 to 1,200 um away and broke the slew limit by 0.75 ns
-(runs/metal_eco.rst).
+(runs/metal_eco.rst). From release 1.3 a read port with no such net gets a
+``clkbuf_16`` of its own beside the driver of the same-sense net whose
+arrival lies nearest the aim less 0.25 ns, and that buffer drives the pin
+alone.
 
 The frozen flow's last stage repairs the routed layout to a 0.5 ns setup
 margin, kept for the kit-update ECO. It takes fill and decap out first
@@ -903,6 +911,52 @@ Held buffer trees from their drivers cut the core reset from 26 buffers to
 14 on the frozen layout, but the kit-update ECO on that base missed setup
 by 0.27 ns, so this base does not carry them (runs/reset_trees_1_2.rst,
 which also counts where repair's 19,000 cells go).
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is a speed grade: ``clk_core`` runs at 9.0 ns (111.1 MHz) in
+func mode, on a new base, and read and clear is part of the RTL, so no
+metal-only change is pending. Every cycle count at the ports stays, and the
+port budgets stay in ns, so the east and north ports lose the whole 1 ns.
+A first layout of release 1.2's RTL at 9.0 ns, read at global route, missed
+by 0.76 ns on four path classes (runs/speed_grade_1_3.rst), and each was
+fixed at its cause:
+
+* Comparison tree gate enables. A stage's gate was enabled when its winner
+  differed from the value held, two comparison levels and a 13-bit
+  equality in front of a latch whose clock pin is about 1 ns ahead of the
+  registers. Each stage now has ``load_q``, set one cycle after a counter
+  or a stage below it loaded (``updating`` from ``qm_depth`` at the
+  leaves), and the gate takes ``load_q`` directly. A stage thus still holds
+  the winner of its children of the cycle before, so both outputs are
+  unchanged on every cycle. A load that leaves a stage as it was costs
+  only its clock pulse, about twice as many pulses as before.
+* The push-out walk's read. The link banks' read data come after the
+  falling edge and crossed the eight-way multiplexer and the die in half a
+  cycle. Each bank's prev pointer and flags are now registered beside the
+  bank (``walk_field_q``), and the select follows one edge later, so the
+  multiplexer and the wire to ``qm_pushout`` take the next cycle's address
+  path. ``qm_pushout`` reads ``walk_entry`` where it had ``current_q`` and
+  the examined flags.
+* The depth counters. The decoded change drove an adder, which synthesis
+  built as a chain of full adders (about 1 ns each at ss). Each counter
+  now forms +1, -1 and -2 from its own value and the change selects one.
+* The east port. The holding FIFO lies at the west end of the channel,
+  and the port and skid registers settled between it and the east pins,
+  2.3 ns of wire from the pins against the 4.0 ns that the budget leaves.
+  The floorplan holds them in a region at the pins (40 by 170 um), so the
+  long wire lies ahead of them in a whole cycle.
+
+The layout also changes in three places. SRAM read clocks that find no
+earlier net within 300 um get a ``clkbuf_16`` branch of their own from the
+net that arrives nearest the aim (the Clock trees section). The taps are
+evened step by step, each round taking the one step (a pad, a pad of
+another kind, or another tap size) that leaves the smallest miss, and the
+core reset, scan enable and test enable are built as held buffer trees
+again, since the kit-update ECO's setup loss with them came from the gate
+enables, which no longer bind. The design review's release 1.3 section
+lists the cases worked through these changes.
 
 Verification
 ------------
