@@ -708,6 +708,12 @@ the base layout.
      - equivalence of the ECO netlist with the patched RTL (functional
        constants); read-and-clear bench with ``test_enable`` 0
 
+The rows above name the checks of release 1.2. From release 1.3 read and
+clear is in rtl/ and tb/, so the unit tests of ``make unit-metal`` run in
+``make unit`` on rtl/, the planted read-and-clear faults in
+``make unit-planted``, and the runs of the patched testbench in the
+testbench.
+
 Release 1.3
 -----------
 
@@ -1003,8 +1009,9 @@ on the sign-off's slack check of release 1.3, which has not run yet.
        release cycle.
      - low
      - Keep 10 ns, the figure that the integration notes give, and change
-       the comment to say 10 ns.
-     - review of the text
+       the comment to say 10 ns. The constraints now bound both reset pins
+       to 10 ns in every mode, and the comment says 10 ns.
+     - review of the constraints (asynchronous resets)
    * - R1.3-17
      - The trees are built in the repair stage, after the chains are
        stitched. They insert only buffers on the scan enable (12,250 sinks,

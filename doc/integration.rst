@@ -6,11 +6,18 @@ with its own power grid and clock trees. You place it as a macro, feed its
 met5 grid from the west and east edges, bring its two clocks and resets, and
 time its ports with the Liberty models against the budgets below. The ports
 and their behaviour are specified in the interface specification, and the
-floorplan and grid in the plan. From release 1.2 the block that goes to
-the chip is the metal-only ECO of read and clear on the layout after the
-kit-update ECO; it differs from that layout in signal wiring on met1 to
-met4 alone. The views of the kit-update and frozen layouts are built beside
-it for comparison.
+floorplan and grid in the plan. The block that goes to the chip is the
+layout after the kit-update ECO, and the views of the frozen layout are
+built beside it for reference.
+
+Release 1.3 is a speed grade. ``clk_core`` runs at 9.0 ns in functional
+mode, and the port budgets stay as they were in ns. The layout is a new
+base, so every mask changes, but the outline and pins stay. Read and clear
+(opcode 4), which release 1.2 made as a metal-only ECO on the kit-update
+layout, is now in the RTL and so in every layout, the frozen one included.
+No metal change is pending. The base still carries its spare cells for a
+later change in metal. Release 1.2, with its metal-only ECO, can still be
+built at commit 73b0566.
 
 Pins
 ----
@@ -53,22 +60,24 @@ path passes through an SRAM or crosses between the two clocks, and only
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 100 MHz and ``clk_line`` at 77.76 MHz (12.86 ns), from
-the framers, asynchronous to ``clk_core``. In scan shift both run at 25 MHz
-from the tester. The block has a balanced tree on each clock, so you bring
+``clk_core`` runs at 111.1 MHz (9.0 ns), where it ran at 100 MHz up to
+release 1.2. ``clk_line`` runs at 77.76 MHz (12.86 ns) from the framers,
+asynchronous to ``clk_core``. In scan shift both run at 25 MHz from the
+tester. The block has a balanced tree on each clock, so you bring
 each clock to its pin with no tree of yours inside the outline. The
 insertion table of the views gives the tree's mean delay from the clock pin
-to the registers, and each Liberty model its range. In the released ECO
-layout it is 2.92 ns on ``clk_core`` and 1.28 ns on ``clk_line`` at the
+to the registers, and each Liberty model its range. In release 1.0's ECO
+layout it was 2.92 ns on ``clk_core`` and 1.28 ns on ``clk_line`` at the
 slow corner, 1.65 and 0.75 ns at the typical and 1.11 and 0.53 ns at the
-fast corner. Take the figures from the table of the views you use.
+fast corner. Later releases differ, so take the figures from the table of
+the views you use.
 
 The sign-off reports a later mean arrival for the same layout, 3.21 ns on
 ``clk_core`` at the slow corner, because it counts from the edge at the
 input of the SDC's ``buf_4`` driver on the clock port and extracts the
 layout with its own tool. ``make clock-parts`` measures each step from the
 one figure to the other in a session of its own, on the ECO set at the slow
-corner (build of commit 857c40e, whose ECO layout is the released one):
+corner. The table gives release 1.0's ECO layout (build of commit 857c40e):
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +144,10 @@ clock arrival at the block's registers. For them to hold, your tree must
 clock the neighbours' registers as late as the block's registers see their
 clock, which is the arrival at the block's clock pin plus the insertion
 delay in ``dharana_qm_insertion.tcl``. Inputs are characterized with a
-``sky130_fd_sc_hd__buf_4`` driver and outputs with a 20 fF load.
+``sky130_fd_sc_hd__buf_4`` driver and outputs with a 20 fF load. The
+budgets are the same in ns as in release 1.2, so the neighbours keep the
+delays that they had, and the block takes the shorter ``clk_core`` period
+out of its own part of each path.
 
 .. list-table::
    :header-rows: 1
@@ -187,21 +199,25 @@ block on any layer.
 
 The static drop limit of 3% per rail is shared between the levels, since
 the drops add. The block's own drop, fed at its strap ends with 6 mW for
-each SRAM, was 1.03% (18.6 mV) at sign-off of the frozen layout and 1.04%
-after the ECO. Your grid therefore has 1.96% (35 mV) per rail from the
-supply to the strap ends, at the block's 0.18 W.
+each SRAM, was 1.00% (18.1 mV) at sign-off of release 1.2's frozen layout
+and 1.01% (18.1 mV) at 169.5 mW after its kit-update ECO. That left your
+grid about 1.99% (36 mV) per rail from the supply to the strap ends.
+Release 1.3 is expected to draw more at its faster core clock, so take its
+measured drop and power from the README's Targets and results before you
+size your grid.
 
 Hand-off views
 --------------
 
-``make handoff`` writes three sets of views into build/flow/handoff (under
-the build folder given as ``BUILD``): ``metal``, from the metal-only ECO in
-build/metal/final, which is what goes to the chip, ``eco``, from the layout
-after the kit update in build/eco/final, and ``frozen``, from the frozen
-layout in build/flow/final. ``make check-handoff`` checks them and ``make
+``make handoff`` writes two sets of views into build/flow/handoff (under
+the build folder given as ``BUILD``): ``eco``, from the layout after the kit
+update in build/eco/final, which is what goes to the chip, and ``frozen``,
+from the frozen layout in build/flow/final, for reference. Both layouts
+carry read and clear. ``make check-handoff`` checks them and ``make
 handoff-trial`` tries them in a small top, as described below. The timing
-models and the insertion tables of the two ECO sets come from the updated
-kit's cell libraries and its extraction rules.
+models and the insertion table of the ECO set come from the updated kit's
+cell libraries and its extraction rules. The models, and the SDC views of
+the func mode, take ``clk_core`` at 9.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -287,19 +303,19 @@ and corner. The mean arrival in the view's header must lie within 10 ps of
 the mean that the helper measures in the session with the project's SDC,
 and the two must time the same ports and give each the same setup and hold
 slack, within 1.1 times the distance of the two means plus 1 ps. The
-helper counts from a register, the view from the mean itself, and in the
-last run (runs/handoff.rst) the two SDCs agreed within 0.7 ps at every mode
-and corner on both sets. The check is also run on three altered copies of
-the ECO set's func view at the slow corner, and fails on each as it must:
-one counts from a ``clk_core`` arrival 12 ps late in its budgets and its
-header, one 5 ps late in its budgets alone, and one has only its header
-12 ps off.
+helper counts from a register, the view from the mean itself, and in
+release 1.0's last run (runs/handoff.rst) the two SDCs agreed within 0.7 ps
+at every mode and corner on both sets. The check is also run on three
+altered copies of the ECO set's func view at the slow corner, and fails on
+each as it must: one counts from a ``clk_core`` arrival 12 ps late in its
+budgets and its header, one 5 ps late in its budgets alone, and one has
+only its header 12 ps off.
 
 The SPEF views are the flow's extraction. Sign-off extracts the layout
 afresh with its own tool, so its port slacks differ from those of the SPEF
-views by up to 0.14 ns at the slow corner and 0.04 ns at the others. With
-the sign-off's parasitics the same sessions reproduce its output port
-slacks within 1 ps.
+views, in a development build of release 1.0 by up to 0.14 ns at the slow
+corner and 0.04 ns at the others. With the sign-off's parasitics the same
+sessions reproduce its output port slacks within 1 ps.
 
 Trial top
 ---------
@@ -316,7 +332,8 @@ block's clock pin plus the insertion delay, and put the 5% derate on the
 model's delay arcs and the top's wires.
 
 The trial's slacks differ from the flat block's, as sign-off times it, for
-these reasons:
+the reasons below. The figures are from the trial of release 1.0, the last
+one recorded.
 
 * Sign-off takes the reference register's clock arrival late for setup and
   early for hold, 5% apart each way, and the trial the insertion delay
@@ -339,9 +356,9 @@ these reasons:
   exclusions, which apply inside the block only, so no port changes.
 * The reset pins' bound of 10 ns ignores clock latency in the block's SDC.
   The model folds the latency of the capturing registers into the reset's
-  setup arc, so the same bound at the top is looser by that latency, 1.1 to
-  2.3 ns at the slow corner in the layouts tried. Bound the resets at the
-  top by that much less, or time them flat.
+  setup arc, so the same bound at the top is looser by that latency. The
+  resets had 1.2 to 1.7 ns more slack at the top than flat at the slow
+  corner. Bound the resets at the top by that much less, or time them flat.
 
 Each corner's table, with the figures of the last run, is in the hand-off
 run record.

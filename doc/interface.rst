@@ -13,9 +13,10 @@ plan describes how it is built.
 Clocks and ports
 ----------------
 
-The block has two clocks. ``clk_core`` runs at 100 MHz and clocks everything
-except the west port. ``clk_line`` comes from the framers at 77.76 MHz and is
-asynchronous to ``clk_core``. Every port is registered next to its pin.
+The block has two clocks. ``clk_core`` runs at 111.1 MHz (9.0 ns) and clocks
+everything except the west port. ``clk_line`` comes from the framers at
+77.76 MHz and is asynchronous to ``clk_core``. Every port is registered next
+to its pin.
 
 .. list-table::
    :header-rows: 1
@@ -229,14 +230,14 @@ sampled with that word. The next 12 accepted words are words 1 to 12, with
 Neither is counted. ``cin_ready`` stays high inside a cell. It can fall only
 at a cell boundary, when the four-cell crossing buffer is full. It is low
 while either reset is asserted and until the core has finished its
-initialization. The core drains one cell every 13 core cycles (130 ns), and a
+initialization. The core drains one cell every 13 core cycles (117 ns), and a
 line cell takes at least 13 line cycles (167 ns), so ``cin_ready`` falls in
 normal operation only when the holding FIFO is full.
 
 A cell whose word 12 is accepted at a ``clk_line`` edge becomes available to
 the core in the cycle that starts at the third or fourth ``clk_core`` edge
 after it, or the fifth if the first synchronizer stage misses its first
-sample (22.9 to 42.9 ns). Only whole cells cross between the clocks.
+sample (21.9 to 39.9 ns). Only whole cells cross between the clocks.
 
 Cell time
 ---------
@@ -394,7 +395,7 @@ holds one command; words 0 and 2 to 12 are ignored.
      - Field
    * - 31:28
      - opcode: 0 none, 1 write threshold, 2 write control, 3 read, 4 read
-       and clear (release 1.2)
+       and clear
    * - 27:24
      - tag, returned in the response
    * - 23:15
@@ -507,9 +508,9 @@ reset between the command's consumption and the response's admission ends
 it without a response, and both registers restart from 0 as after every
 core reset. A missing tag in the responses shows either case.
 
-Opcode 4 is added by release 1.2's metal-only ECO, on the layout that has
-taken the kit update. The frozen and kit-update layouts, and the RTL in
-``rtl/``, ignore it like every other unknown opcode (5 to 15).
+From release 1.3 opcode 4 is in the RTL and so in every layout, the frozen
+and kit-update ones included. In release 1.2 only its metal-only ECO
+decoded it. Opcodes 5 to 15 stay unknown opcodes and change nothing.
 
 Resets
 ------

@@ -12,10 +12,10 @@ loses its tail frame. What you see at the ports is specified in the
 interface document; this document gives the structure behind it, its
 sizes and budgets, the floorplan and the clocking.
 
-The block is one flat level, ``dharana_qm``, in sky130 hd at 100 MHz, with 11
-SRAM macros. Names used by the limits: level ``dharana_qm``, modes ``func``
-and ``shift``, clocks ``clk_core`` and ``clk_line``, port prefixes ``cin_``,
-``cm_``, ``sch_`` and ``scan_``.
+The block is one flat level, ``dharana_qm``, in sky130 hd at 111.1 MHz
+(100 MHz up to release 1.2), with 11 SRAM macros. Names used by the limits:
+level ``dharana_qm``, modes ``func`` and ``shift``, clocks ``clk_core`` and
+``clk_line``, port prefixes ``cin_``, ``cm_``, ``sch_`` and ``scan_``.
 
 Sizing
 ------
@@ -48,7 +48,7 @@ Clocks, resets and modes
    * - ``clk_core``
      - port ``clk_core``, south edge, in the gap between ``u_link_ram6``
        and ``u_link_ram7``
-     - 10.0 ns
+     - 9.0 ns (10.0 ns up to release 1.2)
      - 0.30 / 0.05 ns
    * - ``clk_line``
      - port ``clk_line``, west edge
@@ -679,6 +679,7 @@ gates (``test_mode | scan_en``).
        registers (333 flops)
      - 4
      - a drop, a push-out, a command read, a response gathered
+       (release 1.3: each counter gate also on a read and clear)
    * - ``qm_east_out``
      - the three skid FIFO entries and the skid register (184 flops)
      - 2
@@ -781,30 +782,34 @@ design review's cases for release 1.1 added core runs with the test enable
 high and the east port stalled for several cycles (``test_stalls``) and
 with ``cm_ready`` strictly alternating (``alternate``), a crossing run with
 the test enable high, and the tree test at 352 circuits, each with planted
-faults of its own in ``make unit-planted`` (29 in all). The unit tests, the
+faults of its own in ``make unit-planted`` (24 in all). The unit tests, the
 planted faults, the testbench (13 runs), the model checks and the
 four-state check pass on release 1.1, and the synthesized netlist proves
 equal to the RTL. Its layouts and sign-off runs are in runs/layout_1_1.rst
-and runs/release_1_1.rst.
+and runs/release_1_1.rst. In release 1.3 ``make unit-planted`` plants 26
+clock gate faults (tests/unit/run_planted.sh) and 10 read-and-clear faults
+(tests/unit/run_mgmt_planted.sh).
 
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 adds read and clear (opcode 4, the interface specification's
-Management section) as a late change that must leave the base masks as
-they are. The base therefore carries spare cells, and the change is made
+Release 1.2 added read and clear (opcode 4, the interface specification's
+Management section) as a late change that had to leave the base masks as
+they were. The base therefore carries spare cells, and the change was made
 on the kit-update layout by rewiring spares in metal only. The RTL and
-testbench change is a patch in eco/ that make applies to a copy, so that
-rtl/ and tb/ still build the base.
+testbench change was a patch in eco/ that make applied to a copy, so that
+rtl/ and tb/ still built the base. Release 1.3 carries read and clear in
+rtl/ and tb/ and retires the metal stage, and release 1.2 still builds at
+commit 73b0566.
 
 The change itself is small. Opcode 4 decodes as a read for the state read
 and the gather, and a clear strobe in the gather cycle opens the two event
 counters' clock gates and loads each counter with the event of that cycle.
-In gates that is an opcode decode of about seven cells, the clear and its
-complement, an OR in front of each counter's gate enable, a multiplexer on
-each counter's bit 0 and an AND gate on each of the other 62 bits, with
-four buffers for the complement's fan-out: about 80 cells, 63 of them
-two-input AND gates, all within 150 um of the counters.
+In the metal ECO that was an opcode decode of about seven cells, the clear
+and its complement, an OR in front of each counter's gate enable, a
+multiplexer on each counter's bit 0 and an AND gate on each of the other 62
+bits, with four buffers for the complement's fan-out: about 80 cells, 63 of
+them two-input AND gates, all within 150 um of the counters.
 
 Spare cells
 ^^^^^^^^^^^
@@ -845,7 +850,7 @@ tie cell:
 
 The late changes expected in such a block fall in the control units:
 management, admission, push-out, dequeue and the east port. Read and clear
-needs 63 AND gates near the management counters, so 12 tiles (72 AND
+needed 63 AND gates near the management counters, so 12 tiles (72 AND
 gates) sit among those counters, and 2 tiles at the command register for
 the opcode decode. Each of the other four units has 4 tiles among its
 cells, enough for a change of a few dozen gates each. A group's cells are
@@ -876,13 +881,14 @@ lists it.
 Timing of the ECOs
 ^^^^^^^^^^^^^^^^^^
 
-A metal ECO is judged by the flow before its sign-off, so both ECO stages
-time their layouts on SPEF that OpenROAD extracts as the sign-off does; the
-router's own extraction read the kit-update layout's gate enables 0.39 ns
-worse (runs/eco_timing_1_2.rst). The kit-update ECO keeps the best of its
-repair rounds. It also repairs the 64 event counter registers with 0.65 ns
+A metal ECO is judged by the flow before its sign-off, so in release 1.2
+both ECO stages timed their layouts on SPEF that OpenROAD extracts as the
+sign-off does. The router's own extraction read the kit-update layout's
+gate enables 0.39 ns worse (runs/eco_timing_1_2.rst). The kit-update ECO
+keeps the best of its repair rounds and still times on that SPEF. In
+release 1.2 it also repaired the 64 event counter registers with 0.65 ns
 more setup uncertainty than the SDC's, the cost that the read-and-clear
-gates put on the pushed-out counter's top bit, so that the metal ECO finds
+gates put on the pushed-out counter's top bit, so that the metal ECO found
 that room in the layout (runs/metal_eco.rst). Release 1.3 carries read and
 clear in the RTL and takes that reserve out.
 
@@ -900,17 +906,22 @@ tap's output net 800 to 1,200 um away and broke the slew limit by 0.75 ns
 arrival lies nearest the aim less 0.25 ns, and that buffer drives the pin
 alone.
 
-The frozen flow's last stage repairs the routed layout to a 0.5 ns setup
-margin, kept for the kit-update ECO. It takes fill and decap out first
-and prices area as the kit-update ECO does; with full rows it had left 205
-endpoints short of the margin, and the kit-update ECO of that base missed
-setup on the comparison tree's gate enables (runs/metal_eco.rst).
+The frozen flow's last stage repairs the routed layout to a setup margin
+kept for the kit-update ECO. It takes fill and decap out first and prices
+area as the kit-update ECO does. With full rows it had left 205 endpoints
+short of the margin, and the kit-update ECO of that base missed setup on
+the comparison tree's gate enables (runs/metal_eco.rst). The margin was
+0.5 ns in release 1.2. From release 1.3 it is 0.35 ns, with more on the
+endpoint groups that lost most in release 1.2's kit-update ECO, and room
+for one spare gate in front of the registers that a management command
+can change (flow/margins.tcl).
 
-The reset, scan enable and test enable nets are still buffered by repair.
-Held buffer trees from their drivers cut the core reset from 26 buffers to
-14 on the frozen layout, but the kit-update ECO on that base missed setup
-by 0.27 ns, so this base does not carry them (runs/reset_trees_1_2.rst,
-which also counts where repair's 19,000 cells go).
+In release 1.2 the reset, scan enable and test enable nets were still
+buffered by repair. Held buffer trees from their drivers cut the core reset
+from 26 buffers to 14 on the frozen layout, but the kit-update ECO on that
+base missed setup by 0.27 ns, so that base did not carry them
+(runs/reset_trees_1_2.rst, which also counts where repair's 19,000 cells
+go). Release 1.3 builds them again.
 
 Release 1.3
 ~~~~~~~~~~~
