@@ -189,6 +189,12 @@ sram-paths: $(FINAL)/$(TOP).def
 	INPUT=$(FINAL)/$(TOP).odb SPEF_STEM=$(FINAL)/$(TOP) REPORTS=$(BUILD)/reports \
 	  $(LAYOUT) flow/report_sram.tcl 2>&1 | tee $(LOGS)/sram_paths.log
 
+# Clock arrival by trunk tap and clock gate on the routed layout
+.PHONY: clock-taps
+clock-taps: $(FINAL)/$(TOP).def
+	INPUT=$(FINAL)/$(TOP).odb SPEF_STEM=$(FINAL)/$(TOP) REPORTS=$(BUILD)/reports \
+	  $(LAYOUT) flow/report_clock_taps.tcl 2>&1 | tee $(LOGS)/clock_taps.log
+
 # Outline and utilization after scan, after placement and routed
 outline: $(call layout_db,5_stitch) $(call layout_db,7_place)
 	@for stage in 5_stitch 7_place 11_eco; do \

@@ -62,6 +62,14 @@ sram-paths-eco: $(ECO_FINAL)/$(TOP).def $(ECO_KIT_FILES)
 	  LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \
 	  $(LAYOUT) flow/report_sram.tcl 2>&1 | tee $(ECO)/logs/sram_paths.log
 
+# Clock arrival by trunk tap and clock gate on the ECO, on the updated kit
+.PHONY: clock-taps-eco
+clock-taps-eco: $(ECO_FINAL)/$(TOP).def $(ECO_KIT_FILES)
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	INPUT=$(ECO_FINAL)/$(TOP).odb SPEF_STEM=$(ECO_FINAL)/$(TOP) REPORTS=$(ECO)/reports \
+	  LIB_SLOW=$(ECO_LIB_SLOW) LIB_FAST=$(ECO_LIB_FAST) \
+	  $(LAYOUT) flow/report_clock_taps.tcl 2>&1 | tee $(ECO)/logs/clock_taps.log
+
 # The ECO's own checks, with the tests of its scripts
 eco-check: eco-tests eco-check-banned equivalence-eco
 eco-tests: eco-kit-test eco-check-banned-test eco-tristate-test eco-edits-test

@@ -83,6 +83,46 @@ proc swap_drives {kinds log} {
   return $swapped
 }
 
+# Give the drive-0 drivers of the swapped cells drive 1
+# A swapped cell's inputs load about twice as much as the banned one's,
+# and on release 1.3's layout 73 single-load nets from o21ai_0 and
+# a21boi_0 then broke the slew limit; mending them by repair afterwards
+# cost the comparison tree 0.5 ns. Returns the names of the changed cells.
+proc strengthen_drivers {swapped kinds log} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set strengthened {}
+  set pairs {}
+  foreach name $swapped {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$iterm getNet] getITerms] {
+        set driver [$source getInst]
+        set master [[$driver getMaster] getName]
+        if {![$source isOutputSignal] || [$driver isDoNotTouch] || ![regexp {^(.*)_0$} $master -> family]} {
+          continue
+        }
+        set stronger ${family}_1
+        if {[dict exists $kinds $stronger] || [$db findMaster $stronger] eq "NULL"} {
+          continue
+        }
+        if {![replace_cell [$driver getName] $stronger]} {
+          error "eco_kit: [$driver getName] could not be changed to $stronger"
+        }
+        dict incr pairs "$master $stronger"
+        lappend strengthened [$driver getName]
+        puts $log "strengthen [$driver getName] $master $stronger"
+      }
+    }
+  }
+  dict for {pair count} $pairs {
+    puts "eco_kit: strengthened $count [lindex $pair 0] to [lindex $pair 1], drivers of swapped cells"
+  }
+  return $strengthened
+}
+
 # Split each three-input XOR and XNOR into two two-input cells
 # The first cell adds the two inputs with the most setup slack onto a new
 # net, and the second adds the third input and drives the old output, so

@@ -118,6 +118,31 @@ foreach name [list $xor3 $xnor3] kind {xor2 xnor2} {
 # Save the split netlist for the banned-cell and equivalence checks
 write_verilog -remove_cells $physical_cells $::env(WORK)/split.v
 
+# Strengthen the drive-0 driver of one cell
+set load ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__o21ai_0" || [$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set weak $inst
+    }
+  }
+  if {$load ne ""} {
+    break
+  }
+}
+expect {$load ne ""} "an o21ai_0 with a load found"
+if {$load ne ""} {
+  set log [open $::env(WORK)/strengthen.rpt w]
+  set strengthened [strengthen_drivers [list [$load getName]] $kinds $log]
+  close $log
+  expect {[[$weak getMaster] getName] eq "sky130_fd_sc_hd__o21ai_1"} "[$weak getName] made o21ai_1"
+  expect {[$weak getName] in $strengthened} "[$weak getName] returned as strengthened"
+}
+
 # Plant a tri-state driver, and save it for a run of the ECO stage
 odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__ebufn_1] planted_tristate
 set found [find_tristates $kinds]

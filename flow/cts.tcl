@@ -189,7 +189,10 @@ proc move_sinks {sinks net} {
 # the gap to a tap buffer in the strip, so the strips sit one level deeper
 # than the channel, as their trees are smaller. On a stretch that starts far
 # from the riser the column taps hang on a relay buffer at its start, so that
-# the hub's wire stays within the slew limit. The feeders stay on the hub,
+# the hub's wire stays within the slew limit. The relays stand evenly along
+# the way, as many as keep each wire within clock_relay_distance, since a
+# hub wire of 1,300 um to a single relay read 0.57 ns of slew on the frozen
+# layout. The feeders stay on the hub,
 # since a relay in front of them made the far strips the latest taps.
 set root [trunk_cell clk_core_root $clock_root_cell $clock_x $south_strip_y $port_net]
 set taps {}
@@ -198,8 +201,14 @@ foreach stretch $stretches {
   set hub [trunk_cell clk_core_hub_$hub_count $clock_hub_cell $clock_x $channel_middle $root]
   set column_driver $hub
   set start [lindex $stretch 0 0]
+  set relays 0
   if {abs($start - $clock_x) > $clock_relay_distance} {
-    set column_driver [trunk_cell clk_core_relay_$hub_count $clock_relay_cell $start $channel_middle $hub]
+    set relays [expr {int(ceil(abs($start - $clock_x) / $clock_relay_distance))}]
+  }
+  for {set relay 1} {$relay <= $relays} {incr relay} {
+    set relay_x [expr {$clock_x + ($start - $clock_x) * $relay / double($relays)}]
+    set relay_name clk_core_relay_$hub_count[expr {$relay < $relays ? "_$relay" : ""}]
+    set column_driver [trunk_cell $relay_name $clock_relay_cell $relay_x $channel_middle $column_driver]
   }
   incr hub_count
   foreach stop $stretch {
@@ -611,24 +620,39 @@ foreach inst $srams {
     set old_name [$old getName]
 
     # Give the pin a branch of its own where no net lies within reach
-    # A clock buffer beside the driver of the net that arrives nearest the
-    # aim less the branch's own delay drives the wire to the pin alone, so
-    # the net it taps gains one pin and no wire.
+    # A clock buffer beside the driver of a same-sense net drives the wire
+    # to the pin alone, so the net it taps gains one pin and no wire. The
+    # nets are tried in the order of their arrival against the aim less the
+    # branch's own delay, and a branch is kept only if the pin then arrives
+    # earlier than before: its long wire can cost more than the estimate.
     if {$best eq $old} {
-      set source ""
+      set sources {}
       foreach net [same_sense_nets $iterm] {
         set arrival [net_arrival $net]
-        if {$arrival eq "" || [net_driver $net] eq "NULL"} {
-          continue
-        }
-        if {$source eq "" || abs($arrival + $sram_branch_delay - $aim) < abs([net_arrival $source] + $sram_branch_delay - $aim)} {
-          set source $net
+        if {$arrival ne "" && [net_driver $net] ne "NULL" && $arrival + $sram_branch_delay < $before - $clock_balance} {
+          lappend sources [list $net [expr {abs($arrival + $sram_branch_delay - $aim)}]]
         }
       }
-      if {$source ne "" && [net_arrival $source] + $sram_branch_delay < [net_arrival $old] - $clock_balance} {
+      foreach item [lrange [lsort -real -index 1 $sources] 0 2] {
+        set source [lindex $item 0]
         set box [[net_driver $source] getBBox]
-        set best [trunk_cell [string map {. _} [$inst getName]]_$pin_name $sram_branch_cell \
+        set branch [trunk_cell [string map {. _} [$inst getName]]_$pin_name $sram_branch_cell \
           [um [$box xMin]] [um [$box yMin]] $source]
+        $iterm disconnect
+        $iterm connect $branch
+        estimate_parasitics -placement
+        set arrival [clock_arrival [get_pins $name] func_slow]
+        if {$arrival ne "" && $arrival < $before - $clock_balance} {
+          set best $branch
+          break
+        }
+        puts [format "cts: %s branch from %s arrives %s ns, not earlier, taken out" $name [$source getName] $arrival]
+        $iterm disconnect
+        $iterm connect $old
+        set buffer [lindex $::trunk end]
+        set ::trunk [lrange $::trunk 0 end-1]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch
       }
     }
 

@@ -124,6 +124,36 @@ if {$failing || $short} {
 }
 release_group_margins
 
+# Mend the limits that the routed repair left
+# The routed repair undoes a round that brings router violations, and on
+# one layout that left a net 10% over the slew limit. Design repair on the
+# incremental route, with the fill taken out again, mends it, and the
+# router wires the changed nets.
+if {[limit_violations]} {
+  report_limit_violations
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -check_only -output_drc $::env(REPORTS)/eco_drc.rpt
+  if {[detailed_route_num_drvs]} {
+    puts "eco: fill: [detailed_route_num_drvs] router violations, routing again"
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  }
+  extract_scenes $::env(OUTPUT)
+}
+
 # Check the route
 detailed_route -check_only -output_drc $::env(REPORTS)/eco_drc.rpt
 set violations [detailed_route_num_drvs]

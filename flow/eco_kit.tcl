@@ -184,7 +184,11 @@ puts "eco_kit: $removed_fill fill and decap cells removed"
 set before [net_pins]
 global_route -start_incremental
 set movable {}
-foreach name [swap_drives $kinds $changes] {
+set swapped [swap_drives $kinds $changes]
+foreach name $swapped {
+  dict set movable $name 1
+}
+foreach name [strengthen_drivers $swapped $kinds $changes] {
   dict set movable $name 1
 }
 foreach name [split_xor3 $kinds $changes] {
@@ -283,9 +287,12 @@ proc round_line {round figures} {
 # A round is dropped, and the layout goes back to the best round so far,
 # when it leaves more violations than that round or lowers its worst setup
 # slack (to the picosecond). A round that clears violations may spend setup
-# slack as long as setup still holds: limit repair on this layout cleared
-# 31 slew misses for 1 ps. The repair would only do the same again from the
-# best round, so the rounds stop there.
+# slack as long as setup still holds, or loses at most round_setup_give
+# where it already fails: limit repair on release 1.3's layout cleared 330
+# of 371 slew misses for 8 ps on an endpoint that failed by 41 ps, and
+# dropping that round left them all. The repair would only do the same
+# again from the best round, so the rounds stop there.
+set round_setup_give 0.02
 set best [round_figures]
 set best_round 0
 set best_rerouted $::rerouted
@@ -361,7 +368,8 @@ for {set round 1} {1} {incr round} {
   set figures [round_figures]
   set fewer [expr {[violations $figures] < [violations $best]}]
   set slower [expr {round(1000 * [dict get $figures setup]) < round(1000 * [dict get $best setup])}]
-  if {[violations $figures] > [violations $best] || ($slower && !($fewer && [dict get $figures setup] >= 0))} {
+  set close [expr {[dict get $figures setup] >= 0 || [dict get $best setup] - [dict get $figures setup] <= $round_setup_give}]
+  if {[violations $figures] > [violations $best] || ($slower && !($fewer && $close))} {
     puts "eco_kit: [round_line $round $figures], dropped for round $best_round"
     restore_layout eco_best
     set ::rerouted $best_rerouted

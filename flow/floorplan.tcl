@@ -196,6 +196,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $placed_pins pins placed from release 1.0's table"
 
+# Hold a set of registers in a region of their own
+# The legalizer keeps other cells out of the region, and the repair stage
+# fixes the registers where they are and dissolves the group.
+proc hold_registers {name pattern x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: no registers found for $name"
+  }
+  puts [format "floorplan: %d registers of %s held at x %.1f to %.1f, y %.1f to %.1f" $count $name $x1 $x2 $y1 $y2]
+}
+
 # Hold the east port and skid registers at the east pins
 # The holding FIFO that feeds the east port lies at the west end of the
 # channel, and placed between the two the port registers took 2.3 ns of
@@ -211,24 +233,26 @@ foreach bterm [$block getBTerms] {
     set east_high [expr {max($east_high, [$box yMax] / double($dbu))}]
   }
 }
-set region [odb::dbRegion_create $block u_east_out.port]
-odb::dbBox_create $region [expr {round(($core_right - $east_port_width) * $dbu)}] \
-  [expr {round(($east_low - $east_port_reach) * $dbu)}] [expr {round($core_right * $dbu)}] \
-  [expr {round(($east_high + $east_port_reach) * $dbu)}]
-set group [odb::dbGroup_create $region u_east_out.port]
-set count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^u_east_out\.(cm_|skid_|port_last_q|cell_sent)} $name] && [[$inst getMaster] isSequential]} {
-    $group addInst $inst
-    incr count
+hold_registers u_east_out.port {^u_east_out\.(cm_|skid_|port_last_q|cell_sent)} \
+  [expr {$core_right - $east_port_width}] [expr {$east_low - $east_port_reach}] $core_right [expr {$east_high + $east_port_reach}]
+
+# Hold the holding FIFO's port-1 read registers beside its data pins
+# Port 1 returns its data after the falling edge. With the east port at the
+# east pins, its word register and the command register followed it 2.6 mm
+# from the pins, a wire that half a cycle cannot carry. Beside the pins the
+# wire lies behind the registers, in a whole cycle.
+set low 1e9
+set high -1e9
+foreach iterm [$hold_ram getITerms] {
+  if {[string match dout1* [[$iterm getMTerm] getName]]} {
+    set box [$iterm getBBox]
+    set low [expr {min($low, [$box yMin] / double($dbu))}]
+    set high [expr {max($high, [$box yMax] / double($dbu))}]
+    set edge [expr {[$box xMax] / double($dbu)}]
   }
 }
-if {$count == 0} {
-  error "floorplan: no east port registers found"
-}
-puts [format "floorplan: %d east port registers held at x %.1f to %.1f, y %.1f to %.1f" $count \
-  [expr {$core_right - $east_port_width}] $core_right [expr {$east_low - $east_port_reach}] [expr {$east_high + $east_port_reach}]]
+hold_registers u_hold_fifo.read {^(u_east_out\.word_data_q|u_mgmt\.command_q)} \
+  [expr {$edge + $macro_halo_x}] $low [expr {$edge + $macro_halo_x + $hold_read_width}] $high
 
 # Cut rows around the macros and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

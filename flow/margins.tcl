@@ -6,7 +6,9 @@
 # its extraction rules read 12% more capacitance. Release 1.2's frozen and
 # ECO layouts, timed endpoint by endpoint, lost the most on the groups
 # below (runs/speed_grade_1_3.rst gives the loss of each class). Each group
-# keeps its largest loss and 0.05 ns. Registers whose next state software
+# keeps its largest loss and 0.05 ns. The comparison tree's stages lost
+# 0.72 ns in release 1.3's own ECO, more than release 1.2's, since its
+# winner selects drive 22 swapped multiplexer inputs each. Registers whose next state software
 # can change through a management command also keep room for one spare
 # gate in front of their D pins (0.50 ns for the event counters, 0.62 ns
 # for the command register), for a later metal change. The first pattern
@@ -18,12 +20,13 @@ set group_margins {
   u_mgmt.pushed_out_q* 0.60
   u_depth.*            0.70
   u_hold_fifo.*        0.65
-  u_max_tree.*         0.60
+  u_max_tree.*         0.80
   u_link_mem.*         0.60
   u_east_out.*         0.50
   u_pushout.*          0.45
   u_dequeue.*          0.45
   u_free_list.*        0.45
+  u_admit.*            0.45
 }
 
 # Hold each group's margin as extra setup uncertainty at its clock pins

@@ -20,6 +20,9 @@ set hold_strip_width 40.0
 set east_port_width 40.0
 set east_port_reach 30.0
 
+# The holding FIFO's port-1 read registers, held beside its data pins
+set hold_read_width 30.0
+
 # Cells
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
