@@ -264,6 +264,49 @@ set_opt_config -area_per_period 20
 # setup repair, sizing alone, left it in place.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 
+# Size up the drivers of the nets over their limits
+# The swapped cells load their drivers more, and design repair mended the
+# resulting slew faults by buffering and resizing across 900 nets, which
+# cost the comparison tree 0.13 ns. Each driver of a net over its slew or
+# load limit takes the next drive of its function first, and design repair
+# mends what is left.
+proc size_limit_drivers {kinds log} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [string match *clk* $master]
+        || ![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+      continue
+    }
+    foreach size {1 2 4 8 12 16} {
+      set candidate ${family}_$size
+      if {$size > $drive && ![dict exists $kinds $candidate] && [$db findMaster $candidate] ne "NULL"} {
+        replace_cell $name $candidate
+        incr sized
+        break
+      }
+    }
+  }
+  puts "eco_kit: $sized drivers of [dict size $drivers] nets over their limits sized up"
+}
+
 # Count what a round is judged by
 proc round_figures {} {
   lassign [count_limit_violators] limits clock_limits
@@ -322,7 +365,10 @@ for {set round 1} {1} {incr round} {
     set clock_sized 1
   }
   if {[dict get $best limits]} {
-    repair_design -cap_margin $cap_margin
+    size_limit_drivers $kinds $round_log
+    if {[limit_violations]} {
+      repair_design -cap_margin $cap_margin
+    }
   }
   # Size cells alone for setup: buffering on extracted wires was taken back
   # by the repair's own timing in full, every step with it.
