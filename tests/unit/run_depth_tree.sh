@@ -36,12 +36,34 @@ compile() {
   fi
 }
 
+# Build the counter sweep, optimized because it runs for millions of cycles
+compile_sweep() {
+  local name=$1
+  local circuits=$2
+  echo "build: $name (CIRCUITS $circuits)"
+  if ! verilator --binary --timing -j "$jobs" --Mdir "$build/$name" \
+      -DFUNCTIONAL -DUNIT_DELAY= \
+      --top-module tb_qm_depth_sweep -GCIRCUITS="$circuits" \
+      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+      "$rtl/qm_clock_gate.sv" \
+      "$rtl/qm_depth.sv" \
+      "$root/tests/unit/tb_qm_depth_sweep.sv" \
+      > "$build/$name.build.log" 2>&1; then
+    tail -n 20 "$build/$name.build.log"
+    echo "FAIL: $name does not build"
+    result=1
+    return 1
+  fi
+}
+
 # Run a build and expect PASS
 run_clean() {
   local name=$1
   shift
+  local top=tb_qm_depth_tree
+  [[ $name == sweep* ]] && top=tb_qm_depth_sweep
   echo "run: $name $*"
-  "$build/$name/Vtb_qm_depth_tree" "$@" 2>&1 | tee "$build/$name.run.log"
+  "$build/$name/V$top" "$@" 2>&1 | tee "$build/$name.run.log"
   if [ "${PIPESTATUS[0]}" -ne 0 ] || ! grep -q '^PASS' "$build/$name.run.log"; then
     echo "FAIL: $name"
     result=1
@@ -65,8 +87,8 @@ run_assertion() {
   fi
 }
 
-# Sizes to build, every one unless named
-sizes=${SIZES:-"512 200 352"}
+# Sizes to build, and the counter sweep, every one unless named
+sizes=${SIZES:-"512 200 352 sweep"}
 wanted() {
   [[ " $sizes " == *" $1 "* ]]
 }
@@ -85,6 +107,13 @@ fi
 # Delivered size, whose partial nodes differ from those of 200 circuits
 if wanted 352 && compile c352 352; then
   run_clean c352 +seed=5
+fi
+
+# Every step of every counter from every value, at the delivered size only,
+# because the counters are alike at every size and the run takes 4.3
+# million cycles
+if wanted sweep && compile_sweep sweep352 352; then
+  run_clean sweep352
 fi
 
 if [ "$result" -eq 0 ]; then

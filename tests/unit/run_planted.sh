@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Planted clock gate faults
+# Planted faults
 
 set -u
 
@@ -145,9 +145,39 @@ scenarios="alternate test_stalls" plant east_fifo_shift qm_east_out.sv \
   "assign fifo_load = (consume && fifo_count_q != 2'd0 && word_valid_q) ||" run_core.sh \
   "u_east_out.u_fifo_gate: 0 pulses, expected 1" "ungated copy" "FAIL: c352 alternate"
 
+# Survivors of release 1.3's mutant check, at the delivered size. The
+# counter faults are planted at the bit that shows latest in the sweep.
+sizes=sweep plant mutant_18_down_two qm_depth.sv \
+  "assign depth_down_two[i] = depth_q[i] ^ !(|depth_q[i-1:1]);" \
+  "assign depth_down_two[i] = depth_q[i] ^ !(|(depth_q[i-1:1] | (i - 1)'(FIRST + e == 256 && i == 12)));" \
+  run_depth_tree.sh "depth of circuit 256 is 8190, model 4094 after -2 from 4096" "FAIL: sweep352"
+sizes=sweep plant mutant_29_up qm_depth.sv \
+  "assign depth_up[i] = depth_q[i] ^ (&depth_q[i-1:0]);" \
+  "assign depth_up[i] = (FIRST + e == 79 && i == 7) ? 1'b0 : depth_q[i] ^ (&depth_q[i-1:0]);" \
+  run_depth_tree.sh "depth of circuit 79 is 0, model 128 after +1 from 127" "FAIL: sweep352"
+sizes=sweep plant mutant_30_down_borrow qm_depth.sv \
+  "assign depth_down[i] = depth_q[i] ^ !(|depth_q[i-1:0]);" \
+  "assign depth_down[i] = depth_q[i] ^ !((FIRST + e == 13 && i == 12) || (|depth_q[i-1:0]));" \
+  run_depth_tree.sh "depth of circuit 13 is 8191, model 4095 after -1 from 4096" "FAIL: sweep352"
+sizes=sweep plant mutant_31_down_bit qm_depth.sv \
+  "assign depth_down[i] = depth_q[i] ^ !(|depth_q[i-1:0]);" \
+  "assign depth_down[i] = ((FIRST + e == 71 && i == 6) ? 1'b0 : depth_q[i]) ^ !(|depth_q[i-1:0]);" \
+  run_depth_tree.sh "depth of circuit 71 is 4030, model 4094 after -1 from 4095" "FAIL: sweep352"
+
+# One leaf's update inverted in the load of a level 2 stage, and a stage
+# load stuck at 1, which changes only the gate's pulses
+sizes=352 plant mutant_95_load_inverted qm_max_tree.sv \
+  "load_q <= node_next[2 * NODE] || node_next[2 * NODE + 1];" \
+  "load_q <= (l == 2 && j == 45) ? node_next[4 * NODE] || !node_next[4 * NODE + 1] || node_next[2 * NODE + 1] : node_next[2 * NODE] || node_next[2 * NODE + 1];" \
+  run_depth_tree.sh "maximum is circuit 0 depth 0, model circuit 181 depth 1" "stage of level 2 node 45"
+sizes=352 plant mutant_102_load_high qm_max_tree.sv \
+  $'              load_q <= 1\'b0;\n            end else begin\n              load_q <= node_next[2 * NODE] || node_next[2 * NODE + 1];' \
+  $'              load_q <= (l == 2 && j == 4);\n            end else begin\n              load_q <= (l == 2 && j == 4) || node_next[2 * NODE] || node_next[2 * NODE + 1];' \
+  run_depth_tree.sh "level 2 node 4 (circuits from 16): 1 pulses, expected 0" "of kind gate"
+
 if [ "$result" -eq 0 ]; then
-  echo "PASS: every planted clock gate fault was caught"
+  echo "PASS: every planted fault was caught"
 else
-  echo "FAIL: planted clock gate faults"
+  echo "FAIL: planted faults"
 fi
 exit "$result"

@@ -104,7 +104,7 @@ module tb_qm_depth_tree #(
       if (updating !== named_q) begin
         for (int c = 0; c < CIRCUITS; c++) begin
           if (updating[c] !== named_q[c]) begin
-            fail($sformatf("updating of circuit %0d is %b, expected %b", c, updating[c], named_q[c]));
+            fail("updating", $sformatf("updating of circuit %0d is %b, expected %b", c, updating[c], named_q[c]));
             break;
           end
         end
@@ -186,12 +186,12 @@ module tb_qm_depth_tree #(
             stage_pulses += longint'(pulses);
             if (!expected) stage_loads_skipped++;
             if (pulses != int'(expected)) begin
-              fail($sformatf("stage gate of level %0d node %0d (circuits from %0d): %0d pulses, expected %0d",
-                             l, j, FIRST, pulses, int'(expected)));
+              fail("gate", $sformatf("stage gate of level %0d node %0d (circuits from %0d): %0d pulses, expected %0d",
+                                     l, j, FIRST, pulses, int'(expected)));
             end
             if (held_depth !== reference_depth || held_index !== reference_index) begin
-              fail($sformatf("stage of level %0d node %0d holds circuit %0d depth %0d, ungated copy circuit %0d depth %0d",
-                             l, j, held_index, held_depth, reference_index, reference_depth));
+              fail("stage", $sformatf("stage of level %0d node %0d holds circuit %0d depth %0d, ungated copy circuit %0d depth %0d",
+                                      l, j, held_index, held_depth, reference_index, reference_depth));
             end
           end
           pulses = 0;
@@ -220,14 +220,17 @@ module tb_qm_depth_tree #(
   int       seen_tie = 0;
   int       seen_full = 0;
 
-  // Report a mismatch, the first few in full
-  function automatic void fail(string message);
+  // Report a mismatch, the first few of each kind in full
+  int errors_of [string];
+
+  function automatic void fail(string kind, string message);
     errors++;
-    if (errors <= ERROR_LIMIT) begin
+    errors_of[kind] = errors_of.exists(kind) ? errors_of[kind] + 1 : 1;
+    if (errors_of[kind] <= ERROR_LIMIT) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
-    if (errors == ERROR_LIMIT) begin
-      $display("ERROR further mismatches not shown");
+    if (errors_of[kind] == ERROR_LIMIT) begin
+      $display("ERROR further %0s mismatches not shown", kind);
     end
   endfunction
 
@@ -367,20 +370,20 @@ module tb_qm_depth_tree #(
 
       for (int c = 0; c < CIRCUITS; c++) begin
         if (depth[c * 13 +: 13] !== 13'(model[c])) begin
-          fail($sformatf("depth of circuit %0d is %0d, model %0d", c, depth[c * 13 +: 13], model[c]));
+          fail("depth", $sformatf("depth of circuit %0d is %0d, model %0d", c, depth[c * 13 +: 13], model[c]));
         end
       end
 
       expected_maximum.push_back(model_maximum());
       expected = expected_maximum.pop_front();
       if (max_circuit !== 9'(expected.circuit) || max_depth !== 13'(expected.depth)) begin
-        fail($sformatf("maximum is circuit %0d depth %0d, model circuit %0d depth %0d",
-                       max_circuit, max_depth, expected.circuit, expected.depth));
+        fail("maximum", $sformatf("maximum is circuit %0d depth %0d, model circuit %0d depth %0d",
+                                  max_circuit, max_depth, expected.circuit, expected.depth));
       end
 
       read_value = expected_read.pop_front();
       if (read_value >= 0 && read_depth !== 13'(read_value)) begin
-        fail($sformatf("read_depth is %0d, model %0d", read_depth, read_value));
+        fail("read", $sformatf("read_depth is %0d, model %0d", read_depth, read_value));
       end
 
       checked_cycles++;
@@ -422,8 +425,8 @@ module tb_qm_depth_tree #(
   task automatic expect_maximum(int circuit, int depth_value);
     idle(tree_latency + 3);
     if (max_circuit !== 9'(circuit) || max_depth !== 13'(depth_value)) begin
-      fail($sformatf("expected maximum circuit %0d depth %0d, got circuit %0d depth %0d",
-                     circuit, depth_value, max_circuit, max_depth));
+      fail("maximum", $sformatf("expected maximum circuit %0d depth %0d, got circuit %0d depth %0d",
+                                circuit, depth_value, max_circuit, max_depth));
     end
   endtask
 
@@ -506,6 +509,20 @@ module tb_qm_depth_tree #(
     end
     expect_maximum(1, 1);
     drain();
+    expect_maximum(0, 0);
+
+    // Give each circuit alone two cells in consecutive cycles and then a -2.
+    // A lone update and back-to-back updates of every leaf must reach the
+    // maximum in exactly the tree latency, which every cycle compares.
+    $display("test: each circuit alone is the longest queue");
+    for (int c = 1; c < CIRCUITS; c++) begin
+      enqueue(c, 2);
+      update = idle_update();
+      update.dequeue = request(1'b1, c);
+      update.pushout = request(1'b1, c);
+      step(update, c);
+      idle(1);
+    end
     expect_maximum(0, 0);
 
     $display("test: circuit 0 is masked");
@@ -666,13 +683,16 @@ module tb_qm_depth_tree #(
     $display("stage gates: %0d stages, %0d stage cycles judged, %0d pulses, %0d loads skipped, %0d counter updates",
              stage_count, stage_cycles, stage_pulses, stage_loads_skipped, updates_seen);
     if (stage_pulses == 0 || stage_loads_skipped == 0 || updates_seen == 0) begin
-      fail("no stage gate pulse, skipped load or counter update was judged");
+      fail("coverage", "no stage gate pulse, skipped load or counter update was judged");
     end
     $display("cases: three on one circuit %0d, two on one circuit %0d, group boundary %0d, out of range %0d, tie %0d, full %0d",
              seen_three_on_one, seen_two_on_one, seen_group_boundary, seen_out_of_range, seen_tie, seen_full);
     if (seen_three_on_one == 0 || seen_two_on_one == 0 || seen_group_boundary == 0 || seen_tie == 0 || seen_full == 0
         || (CIRCUITS < 512 && seen_out_of_range == 0)) begin
-      fail("a case was never reached");
+      fail("coverage", "a case was never reached");
+    end
+    foreach (errors_of[kind]) begin
+      $display("errors: %0d of kind %0s", errors_of[kind], kind);
     end
     if (errors == 0) begin
       $display("PASS: CIRCUITS %0d, %0d cycles checked", CIRCUITS, checked_cycles);
