@@ -959,15 +959,42 @@ fixed at its cause:
   The floorplan holds them in a region at the pins (40 by 170 um), so the
   long wire lies ahead of them in a whole cycle.
 
-The layout also changes in three places. SRAM read clocks that find no
-earlier net within 300 um get a ``clkbuf_16`` branch of their own from the
-net that arrives nearest the aim (the Clock trees section). The taps are
-evened step by step, each round taking the one step (a pad, a pad of
-another kind, or another tap size) that leaves the smallest miss, and the
-core reset, scan enable and test enable are built as held buffer trees
-again, since the kit-update ECO's setup loss with them came from the gate
-enables, which no longer bind. The design review's release 1.3 section
-lists the cases worked through these changes.
+The layout also changes in these places:
+
+* The holding FIFO's port-1 read registers (``u_east_out.word_data_q`` and
+  ``u_mgmt.command_q``) are held in a region 30 um wide beside its data
+  pins. Its read data come after the falling edge, and with the east port
+  at the east pins those registers had followed it 2.6 mm away.
+* SRAM read clocks that find no earlier net within 300 um get a
+  ``clkbuf_16`` branch of their own from a net of the same sense, kept only
+  if the pin then arrives earlier (the Clock trees section).
+* The taps are evened step by step, each round taking the one step (a pad,
+  a pad of another kind, or another tap size) that leaves the smallest
+  miss, and a stretch far from the riser gets its relays spaced evenly.
+* The core reset, scan enable and test enable are built as held buffer
+  trees again, since the kit-update ECO's setup loss with them came from
+  the gate enables, which no longer bind. The repair stage stops if the
+  core reset's clears are not found behind its synchronizer. On the
+  routed frozen layout of the clean sign-off the core reset reaches its
+  7,005 clears 0.7 to 7.0 ns after the synchronizer at ss, within the slew
+  limit, and its latest path (to the port-0 strip of ``u_link_ram1``) is 24
+  buffers deep: 8 tree buffers and 16 repeaters that design repair put on
+  the long wire from the channel's tree to the strip's opening. The trees
+  are therefore not yet as designed on the strips' feeds.
+* The frozen flow keeps a setup margin for the kit-update ECO by endpoint
+  group (flow/margins.tcl): each group's largest loss in release 1.2's ECO
+  and 0.05 ns, 0.80 ns on the comparison tree's stages, whose loss in
+  release 1.3's own ECO was 0.72 ns, and 0.35 ns for the rest. Registers
+  that a management command can change also keep room for one spare gate
+  in front of their D pins (0.50 ns on the event counters, 0.62 ns on the
+  command register).
+* The kit-update ECO gives the drive-0 drivers of the swapped cells drive
+  1, and in each repair round sizes up the drivers of the nets over their
+  limits before design repair. Design repair alone had mended 558 slew
+  faults across 900 nets at a cost of 0.13 ns on the comparison tree.
+
+The design review's Release 1.3 section lists the cases worked through the
+RTL changes.
 
 Verification
 ------------

@@ -187,3 +187,167 @@ without reset for group 3.
 
 The runs on mutants 103 and 106 agree with the arguments above but prove
 nothing by themselves.
+
+Release 1.3
+-----------
+
+Release 1.3 forms each depth counter's next value from three results,
+``depth_up``, ``depth_down`` and ``depth_down_two``. Each bit of each result
+is written out from the counter bits below it, and ``change`` picks one.
+The tree stages load from ``load_q``, one cycle after a node below them
+loaded. The function checks were run on the RTL of commit 3465be5 with
+``signoff run signoff/dharana_qm.toml --only
+lock,design,bench,coverage,mutants -j 6``, which took 10 min 48 s. All five
+passed, and the mutant check left six survivors:
+
+::
+
+    PASS  coverage     3 of 3 items passed, 112 s
+    PASS  mutants      2 of 2 items passed, 647 s
+    lines: 97.695 % (at least 90), 975 of 998 covered
+    branches: 97.209 % (at least 90), 418 of 430 covered
+    all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    survivor 18 (all): rtl/qm_depth.sv:110: u_depth.g_group[16].g_present.g_counter[0].g_present.depth_q[1] stuck at 1 in '!(|depth_q[i-1:1])', in the logic of u_depth.g_group[16].g_present.g_counter[0].g_present.depth_down_two
+    survivor 29 (all): rtl/qm_depth.sv:105: u_depth.g_group[4].g_present.g_counter[15].g_present.depth_up[7] stuck at 0
+    survivor 30 (all): rtl/qm_depth.sv:106: '|depth_q[i-1:0]' stuck at 1, in the logic of u_depth.g_group[0].g_present.g_counter[13].g_present.depth_down
+    survivor 31 (all): rtl/qm_depth.sv:106: u_depth.g_group[4].g_present.g_counter[7].g_present.depth_q[6] stuck at 0 in 'depth_q[i] ^ !(|depth_q[i-1:0])', in the logic of u_depth.g_group[4].g_present.g_counter[7].g_present.depth_down
+    survivor 95 (control): rtl/qm_max_tree.sv:82: u_max_tree.node_next[677] inverted in 'node_next[2 * NODE] || node_next[2 * NODE + 1]', in the logic of u_max_tree.g_level[2].g_node[45].g_compare.g_stage.load_q
+    survivor 102 (control): rtl/qm_max_tree.sv:78: u_max_tree.g_level[2].g_node[4].g_compare.g_stage.load_q stuck at 1
+
+Five survivors are real faults that the bench never reaches, and one
+(102) changes only power. No RTL was changed for any of them, and the draw
+was not changed. Note that the figure for all mutants has a margin of one:
+with 25 of 30 caught it would be 83.3%, below its bar.
+
+Depth counters (survivors 18, 29, 30 and 31)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these mutants breaks one bit of one counter. The wrong value
+appears only when that counter takes one kind of step from a value that
+the bench never gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Circuit
+     - Wrong value on
+   * - 18
+     - 256
+     - a -2 from a value whose bits ``i-1`` to 1 are all 0 (the report does not give ``i``)
+   * - 29
+     - 79
+     - a +1 to a value with bit 7 set, first at 127 to 128
+   * - 30
+     - 13
+     - a -1 from a multiple of ``2**i`` (the report does not give ``i``)
+   * - 31
+     - 71
+     - a -1 from a value with bit 6 set, first at 64
+
+The bench keeps most queues short, and a -2 happens only when a dequeue
+of the victim lands in the cycle of a push-out step. The unit test of the
+counters missed all four as well, because its random traffic keeps most
+queues short too and only two circuits are filled to 4,096.
+
+The new sweep (``tests/unit/tb_qm_depth_sweep.sv``, run by
+``tests/unit/run_depth_tree.sh`` at 352 circuits) takes every counter from 0
+to 4,096 and back three times. A -1 goes on push-out from an odd value
+and on dequeue from an even one, and a -2 on both together. Every counter
+thus takes +1 from every value below 4,096, -1 from every value above 0
+and -2 from every value above 1. It compares all 352 counters with a
+model in every cycle, and at the end it fails if any counter missed any of
+these steps. Only the enqueue bus adds, so it runs in 4,329,122 cycles,
+12,287 per counter, which is 19 s on one thread.
+
+Comparison tree (survivors 95 and 102)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Survivor 95** is a real fault. With one input of a stage's load
+inverted, the stage loads in nearly every cycle but skips the load after a
+lone update of that leaf. After such an update it loads one cycle late,
+and through updates in consecutive cycles it holds its old winner, so
+``max_circuit`` and ``max_depth`` are late or wrong. The block's ports show
+this only as a victim taken from an older maximum. The interface allows the
+choice to be up to 16 cycles old. In the bench's ``pushout`` and ``walk``
+runs the victim is circuit 60 with a frame of 20 to 150 cells, so a
+maximum that is a few cycles late names the same victim. The
+report names ``node_next[677]``, the leaf of circuit 165, which lies under
+level 2 node 41 and not under node 45 (circuits 180 to 183). The planted
+fault inverts the leaf of circuit 181 in the load of node 45. The other
+reading, the leaf of circuit 165 in the load of node 41, was planted by
+hand as well and failed the same way (``maximum is circuit 0 depth 0,
+model circuit 165 depth 1``).
+
+The unit test already flagged the plant, but only through its gate pulse
+check and its ungated copies of the stages. No maximum it compared came out
+different. The new directed test in ``tb_qm_depth_tree.sv`` gives each
+circuit alone two cells in consecutive cycles and then a -2, while the
+maximum is compared with the model in every cycle at the exact tree
+latency. It fails on the plant with ``maximum is circuit 0 depth 0, model
+circuit 181 depth 1``.
+
+**Survivor 102** is equivalent at every port and every data register. A
+counter changes only at the edge after its ``updating`` bit is set, and a
+stage only at the edge after its ``load_q`` is set. Either sets the
+``load_q`` of the stage above for the cycle after that edge. When
+``load_q`` of a stage is 0, nothing below it changed at the last edge, so
+its winner is the same as in the cycle before, and a load would leave the
+stage as it is. The design's stage therefore always holds the winner of
+the cycle before, and so does the mutant's, which loads in every cycle. The same
+holds for the level 4 stage above it, which the mutant also clocks in
+every cycle through ``node_next``. The counters and the stages are cleared
+by the same core reset, so both versions start equal, and in test mode
+every gate is open in both. Only the gate's pulses differ, which costs
+power. The unit test's gate pulse check flags the plant (``stage gate of
+level 2 node 4 (circuits from 16): 1 pulses, expected 0``), and no check of
+a value fires. The specification does not ask a stage to skip loads, so
+this stays a power check and not a function check.
+
+Planted survivors
+~~~~~~~~~~~~~~~~~
+
+Each survivor is planted in a copy of the RTL by ``tests/unit/run_planted.sh``
+(faults ``mutant_18_down_two`` to ``mutant_102_load_high``). The counter
+faults are planted at the bit whose fault shows last in the sweep (bit 12
+for survivors 18 and 30). Planted at bit 2 of survivor 18 and at bit 1 of
+survivor 30, they failed the sweep at the same cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Unit tests of commit 3465be5 (352 and 512 circuits)
+     - New unit tests, first message
+   * - 18
+     - pass
+     - ``depth of circuit 256 is 8190, model 4094 after -2 from 4096``
+   * - 29
+     - pass
+     - ``depth of circuit 79 is 0, model 128 after +1 from 127``
+   * - 30
+     - pass
+     - ``depth of circuit 13 is 8191, model 4095 after -1 from 4096``
+   * - 31
+     - pass
+     - ``depth of circuit 71 is 4030, model 4094 after -1 from 4095``
+   * - 95
+     - fail on gate pulses and the stage copy, no maximum differs
+     - ``maximum is circuit 0 depth 0, model circuit 181 depth 1``
+   * - 102
+     - fail on gate pulses only
+     - fail on gate pulses only, as before
+
+A sweep whose last -2 fall stopped at 3 failed its own step check with
+``circuit 0 missed a step from 3 (+1 1, -1 1, -2 0)``. ``make unit`` passes
+on the committed RTL (3 min 33 s), and ``run_planted.sh`` with ``JOBS=4``
+caught all 32 planted faults, the six new ones included, in 31 min.
+
+Left open
+~~~~~~~~~
+
+All six mutants still survive the sign-off, whose bench is locked. Survivors
+18, 29, 30, 31 and 95 stay listed as misses of that bench, which the unit
+tests catch. Survivor 102 stays as an equivalent mutant, which the sign-off's
+proof did not settle.
