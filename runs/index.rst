@@ -313,3 +313,38 @@ Each run has a record of its own in this folder.
      - 0
      - 0.922 / 0.956 / 0.956
      - release_1_2.rst
+   * - release 1.2 clock skew taken apart by tap (frozen and ECO of the
+       clean run, and the ba814c5 development build)
+     - 73b0566
+     - sign-off parasitics, analysis only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_skew_1_3.rst
+   * - release 1.3 development: release 1.2 at 9.0 ns, then the four path
+       classes fixed at their causes and the kit-update ECO's margins and
+       repair (runs 1 to 8)
+     - 4c4004c to 57ee08e (working trees)
+     - global route (runs 1 to 3), kit-update ECO (runs 4 to 8)
+     - -0.756 (run 1, global route) to +0.462 / +0.015 (run 8, frozen /
+       ECO)
+     - -12.6 (run 1) to 0
+     - +0.43 to +0.61 (slow)
+     - 80 (run 1) to 20 tracks
+     - 0 (router, runs 4 to 8)
+     - 
+     - speed_grade_1_3.rst
+   * - release 1.3: clean ``make signoff`` at 9.0 ns (SIGNOFF PASS for the
+       frozen layout and the kit-update ECO)
+     - 17e8030 / 4b59c30
+     - sign-off, both
+     - +0.455 / +0.017 (shift; func +0.069)
+     - 0
+     - +0.132 / +0.136
+     - 
+     - 0
+     - 1.072 / 1.132
+     - release_1_3.rst

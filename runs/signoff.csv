@@ -3,46 +3,46 @@ dharana_qm,bench_dequeue_cycles_per_cell,13
 dharana_qm,bench_enqueue_cycles_per_cell,13
 dharana_qm,bench_enqueue_latency_cycles,8
 dharana_qm,bench_pushout_cycles_per_slot,2
-dharana_qm,bench_traffic_end_ns,1.26498e+06
-dharana_qm,bench_traffic_start_ns,758995
-dharana_qm,cell_area_um2,922006
+dharana_qm,bench_traffic_end_ns,1.3016e+06
+dharana_qm,bench_traffic_start_ns,780574
+dharana_qm,cell_area_um2,1.07166e+06
 dharana_qm,core_area_um2,6.92714e+06
 dharana_qm,die_area_um2,6.9938e+06
 dharana_qm,die_aspect,2
-dharana_qm,excepted_endpoints,15752
+dharana_qm,excepted_endpoints,16006
 dharana_qm,exceptions,8
-dharana_qm,hold_slack_ns,0.146406
-dharana_qm,logic_power_mw,40.9649
-dharana_qm,max_delays_ns,10
-dharana_qm,period_ns,10
-dharana_qm,power_below_release_1_0_mw,167.952
-dharana_qm,power_mw,167.952
-dharana_qm,setup_slack_ns,0.269508
-dharana_qm,synth_cells,65663
-dharana_qm,timed_endpoints,63569
-dharana_qm,wire_length_um,4.21143e+06
+dharana_qm,hold_slack_ns,0.13178
+dharana_qm,logic_power_mw,46.6895
+dharana_qm,max_delays_ns,19
+dharana_qm,period_ns,9
+dharana_qm,power_mw,180.419
+dharana_qm,setup_slack_ns,0.454612
+dharana_qm,speed_grade_period_ns,9
+dharana_qm,synth_cells,89241
+dharana_qm,timed_endpoints,64723
+dharana_qm,wire_length_um,4.92406e+06
 dharana_qm-eco,bench_dequeue_cycles_per_cell,13
 dharana_qm-eco,bench_enqueue_cycles_per_cell,13
 dharana_qm-eco,bench_enqueue_latency_cycles,8
 dharana_qm-eco,bench_pushout_cycles_per_slot,2
-dharana_qm-eco,bench_traffic_end_ns,1.26498e+06
-dharana_qm-eco,bench_traffic_start_ns,758995
-dharana_qm-eco,cell_area_um2,956027
+dharana_qm-eco,bench_traffic_end_ns,1.3016e+06
+dharana_qm-eco,bench_traffic_start_ns,780574
+dharana_qm-eco,cell_area_um2,1.13243e+06
 dharana_qm-eco,core_area_um2,6.92714e+06
 dharana_qm-eco,die_area_um2,6.9938e+06
 dharana_qm-eco,die_aspect,2
-dharana_qm-eco,excepted_endpoints,15752
+dharana_qm-eco,excepted_endpoints,16006
 dharana_qm-eco,exceptions,8
-dharana_qm-eco,hold_slack_ns,0.147823
-dharana_qm-eco,logic_power_mw,42.5086
-dharana_qm-eco,max_delays_ns,10
-dharana_qm-eco,period_ns,10
-dharana_qm-eco,power_below_release_1_0_mw,169.496
-dharana_qm-eco,power_mw,169.496
-dharana_qm-eco,setup_slack_ns,0.059719
-dharana_qm-eco,synth_cells,65663
-dharana_qm-eco,timed_endpoints,63569
-dharana_qm-eco,wire_length_um,4.30616e+06
+dharana_qm-eco,hold_slack_ns,0.136066
+dharana_qm-eco,logic_power_mw,48.5759
+dharana_qm-eco,max_delays_ns,19
+dharana_qm-eco,period_ns,9
+dharana_qm-eco,power_mw,182.306
+dharana_qm-eco,setup_slack_ns,0.016973
+dharana_qm-eco,speed_grade_period_ns,9
+dharana_qm-eco,synth_cells,89241
+dharana_qm-eco,timed_endpoints,64723
+dharana_qm-eco,wire_length_um,5.17237e+06
 dharana_qm-metal,bench_dequeue_cycles_per_cell,13
 dharana_qm-metal,bench_enqueue_cycles_per_cell,13
 dharana_qm-metal,bench_enqueue_latency_cycles,8
