@@ -338,7 +338,7 @@ Each run has a record of its own in this folder.
      - 
      - speed_grade_1_3.rst
    * - release 1.3: clean ``make signoff`` at 9.0 ns (SIGNOFF PASS for the
-       frozen layout and the kit-update ECO)
+       frozen layout and the kit-update ECO), then ``make release`` on both
      - 17e8030 / 4b59c30
      - sign-off, both
      - +0.455 / +0.017 (shift; func +0.069)

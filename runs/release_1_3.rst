@@ -95,6 +95,19 @@ was not rebuilt for it; the floorplan check holds every pin to release
     compare: the views' SDC times every port as the project's SDC does, within 0.8 ps, as their mean arrivals allow
     planted_views: header: the view check fails as expected:
 
+Release bars
+------------
+
+``make release`` ran in the same clone and build from 23:15 to 00:37 UTC
+and exited 0:
+
+::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dharana_qm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dharana_qm-eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Figures
 -------
 
