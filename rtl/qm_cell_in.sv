@@ -70,7 +70,12 @@ module qm_cell_in (
 
   // Register the port
   // The accept flag samples ready, which the line reset clears at any time.
-  // It has a whole cycle to settle before the framing uses it.
+  // It is the only register that does, and it has a whole cycle to settle
+  // before the framing uses it. The word registers load on cin_valid alone,
+  // never on ready: a clear of ready inside their capture window could
+  // otherwise leave some bits with the previous word, and a word 12 taken at
+  // that edge is still committed. They hold the offered word whenever
+  // accept is set, and the framing reads them only then.
   assign accept = cin_valid && ready_q;
 
   always_ff @(posedge clk_line or negedge core_rst_line_n) begin
@@ -84,7 +89,7 @@ module qm_cell_in (
   end
 
   always_ff @(posedge clk_line) begin
-    if (ready_q) begin
+    if (cin_valid) begin
       first_q <= cin_first;
       circuit_q <= cin_circuit;
       data_q <= cin_data;

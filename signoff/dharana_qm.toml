@@ -68,7 +68,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_line_n"]
 to = ["u_cell_in.u_ready_reset_sync.stage1_q", "u_cell_in.u_ready_reset_sync.stage2_q", "u_cell_in.u_line_reset_sync.stage1_q"]
-reason = "the line reset pin: a reset synchronizer for the port's ready flop, and a two-flop synchronizer that turns it into the synchronous clear of the framing logic. The ready flop's clear is the AND of this reset synchronizer and the core reset synchronized into clk_line; both release only on a clk_line edge, so it cannot pulse. The test-mode multiplexer behind each reset synchronizer has the static select test_mode"
+reason = "the line reset pin: a reset synchronizer for the port's ready flop, and a two-flop synchronizer that turns it into the synchronous clear of the framing logic. The ready flop's clear is the AND of this reset synchronizer and the core reset synchronized into clk_line; both release only on a clk_line edge, so it cannot pulse. The clear can land on ready inside the window of any clk_line edge: the only register that samples ready is the accept flag, one bit that settles to either value in the cycle before the framing reads it, so the word taken at that edge is committed whole or dropped whole; the port's word registers load on cin_valid and never sample ready, and the framing and the commit see the reset only through the two-flop synchronizer. The test-mode multiplexer behind each reset synchronizer has the static select test_mode"
 
 [[crossing]]
 scheme = "synchroniser"
