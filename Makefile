@@ -219,6 +219,7 @@ model:
 unit:
 	tests/unit/run_depth_tree.sh
 	tests/unit/run_crossing.sh
+	tests/unit/run_race.sh
 	tests/unit/run_core.sh
 	tests/unit/run_mgmt.sh
 

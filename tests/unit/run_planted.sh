@@ -79,6 +79,11 @@ plant cdc_circuit_hold qm_cdc_fifo.sv $'          if (load) begin\n            c
   '          circuit_q <= write_circuit;' run_crossing.sh \
   "ungated copy" "test enable 1, "
 
+# West port word registers loaded on ready, which a line reset clears
+# inside their capture window
+plant port_word_on_ready qm_cell_in.sv "if (cin_valid) begin" "if (ready_q) begin" run_race.sh \
+  "committed with word 12 corrupted"
+
 # Comparison tree stage gates
 plant tree_enable_high qm_max_tree.sv ".enable      (load_q)," ".enable      (1'b1)," run_depth_tree.sh \
   "1 pulses, expected 0"
