@@ -228,11 +228,21 @@ sampled with that word. The next 12 accepted words are words 1 to 12, with
   dropped.
 
 Neither is counted. ``cin_ready`` stays high inside a cell. It can fall only
-at a cell boundary, when the four-cell crossing buffer is full. It is low
-while either reset is asserted and until the core has finished its
-initialization. The core drains one cell every 13 core cycles (117 ns), and a
-line cell takes at least 13 line cycles (167 ns), so ``cin_ready`` falls in
-normal operation only when the holding FIFO is full.
+at a cell boundary, when the line side counts four cells in the crossing. The
+line side sees a cell leave at the second ``clk_line`` edge after the core has
+read the cell's word 12, or at the third if the synchronizer misses its first
+sample. ``cin_ready`` is low while either reset is asserted and until the core
+has finished its initialization.
+
+The holding FIFO reuses its 39 places in arrival order. A cell is taken from
+the crossing only into the place of the cell that arrived 39 cells before it,
+once that cell has been discarded, consumed or read out toward the east port.
+``cin_ready`` can therefore fall with fewer than 43 cells in the block, where
+a cell counts from the acceptance of its word 12 at the west port until it is
+discarded, consumed or has its word 12 accepted at the east port. It falls
+with at least 40 cells in the block, or with fewer when, in the three cell
+times before the fall, a discarded cell stood behind an admitted cell that
+had not yet finished at the east port.
 
 A cell whose word 12 is accepted at a ``clk_line`` edge becomes available to
 the core in the cycle that starts at the third or fourth ``clk_core`` edge
@@ -254,8 +264,8 @@ Admission
 Each cell at the head of the holding FIFO is decided once per cell time, in
 the order that the cells arrived, from the circuit's state and depth. The
 depth of a circuit counts its cells that are admitted and not yet dequeued or
-pushed out. Each circuit has a threshold (reset value 4096, so that no cell
-is discarded by threshold). The outcomes, in order of precedence:
+pushed out. Each circuit has a threshold (reset value 4096, which only a
+circuit that holds every slot reaches). The outcomes, in order of precedence:
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +300,11 @@ cell time and every dequeue and push-out decrement made at least three cycles
 before the decision; a decrement made later may or may not be counted.
 
 Cells that wait for a slot hold up every cell behind them. A waiting cell
-starts push-out (see Push-out) if push-out is enabled. While ``cm_ready`` is
-low, admission makes no decision in a cell time in which two admitted cells
-have not yet finished at the east port. Which free slot a cell is given is
-not specified.
+starts push-out (see Push-out) if push-out is enabled. A cell that would be
+admitted also waits at the head, and is decided again in the next cell time,
+while two admitted cells have not finished at the east port (word 12
+accepted by phase 2). Discards are decided as usual. Which free slot a cell
+is given is not specified.
 
 East port
 ---------
@@ -317,10 +328,12 @@ Dequeue
 A request names a circuit. The response gives the slot at the head of that
 circuit's queue, its EOF and CLP, and removes the cell from the queue, or
 gives ``sch_rsp_empty`` when there is no cell to dequeue. Responses come in
-request order, at most 16 cycles after the request is accepted. The block
-accepts one request per cell time, so ``sch_deq_ready`` is low for the rest
-of a cell time after a request is accepted. With back-to-back requests one
-response comes every 13 cycles.
+request order, at most 16 cycles after the request is accepted. A request
+accepted in a cell time is served at phase 2 of the next one, so a dequeue of
+the victim accepted in the cell time in which the victim is picked already
+meets push-out. ``sch_deq_ready`` rises at phase 0 and stays high until a
+request is accepted. It is then low for the rest of the cell time. With
+back-to-back requests one response comes every 13 cycles.
 
 A dequeue sees only linked cells. A cell whose word 12 has been accepted at
 the east port is linked within 26 cycles; a dequeue of its circuit within
@@ -339,23 +352,32 @@ exactly the slots that it was given, each once. After a core reset every
 slot that was dequeued before the reset is void: the scheduler must discard
 its outstanding slots while the block is in reset and release none of them
 afterwards. A slot that is released can be allocated again within two cell
-times; which cell time is free. The block accepts one release per cell time.
+times; which cell time is free. ``sch_rel_ready`` rises at phase 0 and stays
+high until a release is accepted. It is then low for the rest of the cell
+time.
 
 Push-out
 --------
 
 When the cell at the head of the holding FIFO (or a response cell, see
 Management) would be admitted but no slot is free, and push-out is enabled,
-the block picks a victim: the circuit with the largest depth, lowest index on
-ties, never circuit 0, and only with a depth above 0. The choice may be up to
-16 cycles old. If the victim has a cell that is admitted and not yet linked,
-push-out waits until that cell is linked.
+the block picks a victim at phase 10 of that cell time if no slot is free
+then: the circuit with the largest depth, lowest index on ties, never circuit
+0, and only with a depth above 0, as the depths stood up to 16 cycles
+earlier. If that circuit has a cell that is admitted and not yet linked, no
+victim is picked, and the choice is made again after the waiting cell's next
+decision.
 
 Push-out then removes the victim's tail frame, the cells after the last
 queued cell with EOF, or after its last queued EOF cell but one when the
 tail cell has EOF. It returns their slots, one slot every two core cycles,
 and the depth falls with each. The victim's earlier frames stay queued.
 The push-out counter counts every slot that push-out returns.
+
+Push-out runs from phase 0 of the cell time after the victim is picked, when
+it captures the victim, to the phase 0 that follows the first phase 11 after
+its last step. It returns its first slot at phase 5 of that cell time, or at
+phase 7 when it keeps a queued EOF cell.
 
 * If the tail frame is still arriving, the rest of it is discarded through its
   EOF cell, which is discarded too.
@@ -372,21 +394,27 @@ The push-out counter counts every slot that push-out returns.
 * A frame under partial packet discard that push-out catches loses its EOF
   cell too, unless the frame is partly dequeued.
 
-A victim once chosen is pushed out even if a release ends the shortage
-before push-out starts. A victim found empty, or with nothing that push-out
-may remove (only the kept EOF cell of a partly dequeued frame), returns no
-slot, and the waiting cell then waits for a release or for another longest
-queue. Slots that push-out returns can be allocated from the next admission
-on. When push-out has removed the frame, the next victim is taken only if a
+A victim once picked is pushed out even if a release ends the shortage
+before push-out starts. A victim found empty (its last cell dequeued by a
+request accepted before the cell time in which it was picked), or with
+nothing that push-out may remove (only the kept EOF cell of a partly
+dequeued frame), returns no slot, and the waiting cell then waits for a
+release or for another longest queue. Slots that push-out returns can be
+allocated from the next admission on. When push-out has removed the frame, the next victim is taken only if a
 cell still waits for a slot, and only once the depths show the returned
 slots.
 
 Management
 ----------
 
-Circuit 0 is reserved for management. A cell on circuit 0 is consumed when it
-reaches the head of the holding FIFO and is never queued. Word 1 of the cell
-holds one command; words 0 and 2 to 12 are ignored.
+Circuit 0 is reserved for management. A cell on circuit 0 is never queued.
+It is consumed at the first decision at which every cell admitted before it,
+response cells included, has been read out toward the east port. That is the
+decision of the cell time in which it reaches the head if word 12 of each of
+those cells is accepted at the east port by phase 7 of that cell time, and at
+the latest the first decision after the last of them is accepted. Cells
+behind it wait with it. Word 1 of the cell holds one command; words 0 and 2
+to 12 are ignored.
 
 .. list-table:: Command word (word 1)
    :header-rows: 1
@@ -435,7 +463,9 @@ holds one command; words 0 and 2 to 12 are ignored.
    * - cycle count
      - 31:0
      - 0
-     - ``clk_core`` cycles since the core reset ended, wraps
+     - ``clk_core`` cycles, wraps. It reads 0 in the cycle that starts at
+       the second ``clk_core`` edge after ``rst_core_n`` rises (the third if
+       the reset synchronizer misses its first sample).
 
 A write takes effect for every cell that is behind the management cell in the
 holding FIFO. A threshold written for a circuit at or above ``CIRCUITS`` is
@@ -465,7 +495,8 @@ to circuit 0's threshold and is counted as dropped when that discards it.
    * - 4
      - bit 31 empty, bit 30 frame arriving, bit 29 discarding, bit 28
        discard keeps EOF, bit 27 under push-out, bit 26 frame partly
-       dequeued, bit 25 tail cell has EOF, bits 12:0 depth
+       dequeued, bit 25 tail cell has EOF (valid when not empty), bits
+       12:0 depth
    * - 5
      - dropped cells
    * - 6
@@ -483,8 +514,9 @@ Words 2 to 4 show the circuit's state within the cell time in which the read
 is consumed; the order against an enqueue, dequeue or push-out of the same
 circuit in that cell time is free. During push-out of the circuit the tail
 slot may show the tail from before push-out. Word 7 is sampled before the
-response cell takes its own slot. For a circuit at or above ``CIRCUITS``
-the depth reads 0.
+response cell takes its own slot. For a circuit at or above ``CIRCUITS`` a
+read shows an empty circuit (word 4 bit 31 set, every other flag, both slots,
+the queued EOF cells and the depth 0) with its stored threshold.
 
 A read and clear (opcode 4) is answered exactly as a read, with the same
 response cell, whose word 1 shows opcode 4. It also clears the dropped-cells

@@ -307,8 +307,10 @@ Push-out
 --------
 
 When a cell would be admitted but no slot is free, ``qm_pushout`` takes the
-comparison tree's current maximum as the victim. It waits until none of the
-victim's admitted cells still awaits linking, then captures the victim with a
+comparison tree's maximum, registered at phase 9, as the victim at phase 10
+if no slot is free then. If that circuit still has an admitted cell awaiting
+linking, no victim is taken in that cell time, and the choice is made again
+in the next one. The victim is captured at the next phase 0 with a
 scheduled state read-modify-write that sets the push-out mark and, if the
 tail frame is still arriving, the discarding flag. The walk keeps the
 victim's live head and linked count in registers, and every dequeue of the
