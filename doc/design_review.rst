@@ -140,9 +140,11 @@ runs of the testbench (``+test=NAME``); runs/ holds the layout runs.
        window of the retained buffer and pointer, which may then disagree.
      - high
      - The line reset acts on the framing and commit logic as a synchronous
-       clear through a synchronizer; only ``cin_ready`` drops at once.
-     - ``reset_line`` (reset at each cycle of a commit); crossing check of
-       the sign-off
+       clear through a synchronizer; only ``cin_ready`` drops at once. The
+       accept flag is the one register that samples ready, and the port's
+       word registers load on ``cin_valid`` (Release 1.4, R1.4-1).
+     - ``reset_line`` (reset at each cycle of a commit); the west port reset
+       race unit test; crossing check of the sign-off
    * - S4
      - A slot dequeued before a core reset is released after it, and is then
        both free and above the fill counter, so it is allocated twice.
@@ -1025,3 +1027,86 @@ on the sign-off's slack check of release 1.3, which has not run yet.
      - No change needed.
      - the floorplan check's chain count and the scan shift simulation on
        the release 1.3 layout (not run here)
+
+Release 1.4
+-----------
+
+Release 1.4 mends the west port against a line reset that lands inside the
+capture window of a ``clk_line`` edge. In release 1.3 the word registers
+``first_q``, ``circuit_q`` and ``data_q`` (42 flops without reset) loaded on
+``ready_q``, which the line reset clears at once, while the framing and the
+commit see the reset one edge later through ``u_line_reset_sync``. Now they
+load on ``cin_valid``, and the accept flag ``word_valid_q`` is the only
+register that samples ``ready_q``.
+
+Every asynchronous reset was then checked against one rule. No register that
+a reset clears may feed the load enable or the data of a register that the
+reset leaves alone and whose value is then committed. A single flop that
+samples the cleared signal and then decides is allowed, since it settles to
+one value or the other. The RTL was elaborated flat and, for each reset net,
+the registers it clears were traced forward through logic to the inputs of
+registers, memories, SRAM pins and clock gates that it does not clear.
+``tests/unit/run_reset_paths.sh`` keeps the check for the two line-domain
+resets. For ``core_rst_n`` the 169 register groups found were judged from the
+RTL. ``qm_dequeue``, ``qm_mgmt``, ``qm_state_mem``, ``qm_hold_fifo``,
+``qm_free_list`` and ``qm_cdc_fifo`` were traced in full, and ``qm_east_out``,
+``qm_admit``, ``qm_pushout``, ``qm_link_mem`` and ``qm_depth`` in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.4-1
+     - Cells stream back to back at the west port. ``rst_line_n`` falls just
+       before the ``clk_line`` edge E0 that takes word 12, and the clear of
+       ``ready_q`` reaches the word registers inside their setup and hold
+       window. Some bits take word 12 and others keep word 11, and
+       ``word_valid_q`` settles to 1. ``line_active`` is still 1 until E1,
+       so at E1 the mixed word is written as word 12 and committed, and the
+       core admits and streams the cell.
+     - high
+     - The word registers load on ``cin_valid``, so no register that the
+       line reset clears feeds them. They hold the offered word whenever the
+       accept flag is set. The flag settles to 1 (the cell is committed
+       whole) or 0 (it is dropped whole). The crossing reason for
+       ``rst_line_n`` in both sign-off configurations now covers this path.
+     - west port reset race unit test (``tests/unit/run_race.sh``): every
+       seed failed on release 1.3's port ("committed with word 12
+       corrupted"), and make unit-planted plants that fault; reset path
+       check (line reset set holds only ``word_valid_q``)
+   * - R1.4-2
+     - ``core_rst_line_n`` clears the crossing's write pointer, the framing
+       flops and the accept flag. Their fan-out reaches the crossing's 52
+       word registers, 4 circuit registers, their 52 clock gates and the
+       first stage of the write pointer's synchronizer, none of which the
+       reset clears.
+     - none
+     - No change needed. The same pin clears both pointers, so no buffer is
+       read before its pointer passes the synchronizer again, and every word
+       of a buffer is rewritten before its commit.
+     - reset path check (allowed list with these reasons)
+   * - R1.4-3
+     - ``core_rst_n`` clears 892 registers in 123 groups (7,006 bits).
+       Their fan-out reaches 169 groups that it does not clear: data
+       registers of admission, dequeue, push-out, management and the east
+       port, the SRAM port-0 stage registers, the SRAM address and data
+       pins, the small arrays and their clock gates.
+       ``u_dequeue.request_circuit_q`` and ``release_input_q`` load on the
+       cleared ``sch_deq_ready`` and ``sch_rel_ready``, as the west port
+       did.
+     - none
+     - No change needed. The core reset keeps no state (the interface
+       specification, Resets). Every register that it leaves alone is read
+       only under a valid or busy flag that it clears, or is reloaded before
+       it is read. An SRAM either completes the write issued before the
+       clear or skips it, and every word that it could touch is rewritten
+       before it is read: the initialization rewrites the 512 state words,
+       holding FIFO regions are rewritten when taken and links when a cell
+       is enqueued.
+     - reset path check (count only); four-state check after a core reset
+       with slots held
