@@ -220,6 +220,7 @@ unit:
 	tests/unit/run_depth_tree.sh
 	tests/unit/run_crossing.sh
 	tests/unit/run_race.sh
+	tests/unit/run_reset_paths.sh
 	tests/unit/run_core.sh
 	tests/unit/run_mgmt.sh
 

@@ -83,6 +83,8 @@ plant cdc_circuit_hold qm_cdc_fifo.sv $'          if (load) begin\n            c
 # inside their capture window
 plant port_word_on_ready qm_cell_in.sv "if (cin_valid) begin" "if (ready_q) begin" run_race.sh \
   "committed with word 12 corrupted"
+plant port_word_on_ready_paths qm_cell_in.sv "if (cin_valid) begin" "if (ready_q) begin" run_reset_paths.sh \
+  "line reset rst_line_n reaches u_cell_in.data_q"
 
 # Comparison tree stage gates
 plant tree_enable_high qm_max_tree.sv ".enable      (load_q)," ".enable      (1'b1)," run_depth_tree.sh \
