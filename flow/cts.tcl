@@ -182,9 +182,9 @@ proc move_sinks {sinks net} {
 }
 
 # Build the trunk of clk_core
-# The root inverter at the pin drives the riser up the gap. At its top,
-# each hub inverter drives one stretch of the spine, and the two inversions
-# cancel. Each column gets a tap buffer at its centroid. Each gap gets a
+# The root inverters at the pin drive the risers up the gap, each to at most
+# clock_root_hubs hubs at its top. Each hub inverter drives one stretch of
+# the spine, and the two inversions cancel. Each column gets a tap buffer at its centroid. Each gap gets a
 # feeder buffer on the spine for either strip, which drives the wire through
 # the gap to a tap buffer in the strip, so the strips sit one level deeper
 # than the channel, as their trees are smaller. On a stretch that starts far
@@ -194,10 +194,15 @@ proc move_sinks {sinks net} {
 # hub wire of 1,300 um to a single relay read 0.57 ns of slew on the frozen
 # layout. The feeders stay on the hub,
 # since a relay in front of them made the far strips the latest taps.
-set root [trunk_cell clk_core_root $clock_root_cell $clock_x $south_strip_y $port_net]
+set root_count [expr {int(ceil([llength $stretches] / double($clock_root_hubs)))}]
+set roots {}
+for {set index 0} {$index < $root_count} {incr index} {
+  lappend roots [trunk_cell clk_core_root_$index $clock_root_cell $clock_x $south_strip_y $port_net]
+}
 set taps {}
 set hub_count 0
 foreach stretch $stretches {
+  set root [lindex $roots [expr {$hub_count * $root_count / [llength $stretches]}]]
   set hub [trunk_cell clk_core_hub_$hub_count $clock_hub_cell $clock_x $channel_middle $root]
   set column_driver $hub
   set start [lindex $stretch 0 0]
@@ -248,7 +253,7 @@ proc net_driver {net} {
 foreach tap $taps {
   puts "cts: [[net_driver $tap] getName] drives [expr {[llength [$tap getITerms]] - 1}] sinks"
 }
-puts "cts: trunk of [llength $trunk] cells, $hub_count hubs, [llength $taps] taps"
+puts "cts: trunk of [llength $trunk] cells, $root_count roots, $hub_count hubs, [llength $taps] taps"
 detailed_placement
 foreach inst $trunk {
   $inst setPlacementStatus FIRM

@@ -46,8 +46,8 @@ set line_scan_chains 2
 set place_density 0.70
 
 # Clock tree
-# clk_core runs through a trunk of its own: a root inverter at the pin, hub
-# inverters at the top of the riser, and tap buffers along the channel and in
+# clk_core runs through a trunk of its own: root inverters at the pin, hub
+# inverters at the top of the risers, and tap buffers along the channel and in
 # the strips, below which the builder makes the trees. The root and hubs
 # carry the largest loads, where a clkinv_16 stage takes about 0.3 ns at the
 # slow corner against 0.4 ns for a clkbuf_16, and their two inversions
@@ -65,6 +65,13 @@ set clock_tap_span 450
 set clock_tap_least 40
 set clock_hub_span 600
 set clock_hub_stops 5
+
+# Hubs on one root inverter
+# The riser from the pin to the hubs is 900 um of wire (0.20 pF at the slow
+# extraction), and seven clkinv_16 hubs add 0.25 to 0.29 pF. One root read
+# 0.51 ns of slew at the hubs, over the 0.5 ns limit, so each root drives a
+# riser of its own to at most four hubs.
+set clock_root_hubs 4
 set clock_relay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_relay_distance 1000
 
