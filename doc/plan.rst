@@ -437,7 +437,7 @@ Clock trees
 and ``u_link_ram7`` (x = 2,242 um), which lies under the middle of the
 channel's logic: the clock pins in the channel have their centroid at
 x = 2,152 um. From the pin a trunk that the flow places itself carries the
-clock to seventeen taps, and the tree builder makes the tree below each tap.
+clock to sixteen taps, and the tree builder makes the tree below each tap.
 ``clk_line`` has the builder's own small tree at the west edge.
 
 .. list-table:: Trunk of ``clk_core``
@@ -448,21 +448,22 @@ clock to seventeen taps, and the tree builder makes the tree below each tap.
      - Place
      - Drives
    * - root, ``clkinv_16``
-     - 1
+     - 2
      - at the pin
-     - the riser (912 um of met4 up the gap to the middle of the channel)
-       and the hub inputs
+     - a riser of its own (912 um of met4 up the gap to the middle of the
+       channel) and at most four hub inputs
    * - hub, ``clkinv_16``
-     - 5
-     - at the top of the riser
+     - 7
+     - at the top of the risers
      - one stretch of the spine each, on met3 along the middle of the
        channel, of at most five stops within 600 um
    * - relay, ``clkbuf_16``
-     - 1
-     - at the start of a stretch that begins over 1,000 um from the riser
-     - the column taps of that stretch (the west end)
+     - 7
+     - evenly along the way to a stretch that begins over 1,000 um from
+       the risers, each wire within 1,000 um
+     - the next relay, or the column taps of that stretch
    * - tap, ``clkbuf_16``
-     - 9
+     - 8
      - at the centroid of a column of the channel, at most 650 clock pins
        and 450 um wide
      - the builder's tree for that column
@@ -499,9 +500,11 @@ the registers that it talks to. The builder's own nets keep 10% of the
 0.5 ns slew limit in hand.
 
 The wire of the trunk is a small part of its delay. With the platform's
-values (0.157 ohm/um on met3 and met4, 0.215 and 0.148 fF/um) the riser is
-143 ohm and 0.135 pF, and with the five hub inputs (0.19 pF) at its top its
-Elmore delay is 37 ps. The 1,486 um of met3 to the west end are 233 ohm and
+values (0.157 ohm/um on met3 and met4, 0.215 and 0.148 fF/um) a riser is
+143 ohm and 0.135 pF, and with four hub inputs (0.15 pF) at its top its
+Elmore delay is 31 ps. A root drives at most four hubs for the slew limit:
+with one root for all seven, the sign-off's extraction read 0.20 pF of
+riser and 0.25 to 0.29 pF of hub inputs, and 0.51 ns of slew at the hubs. The 1,486 um of met3 to the west end are 233 ohm and
 0.32 pF, 43 ps. The cells set the latency, and the latest of the taps sets
 it for all. From the kit's Liberty tables at the slow corner (ss, 1.60 V,
 100 C) and the loads of the layout, the two longest chains are:
