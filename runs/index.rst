@@ -348,3 +348,15 @@ Each run has a record of its own in this folder.
      - 0
      - 1.072 / 1.132
      - release_1_3.rst
+   * - release 1.4: clean ``make signoff`` of the west port mend (first run
+       failed electrical on the clock hubs' slew, second failed only the
+       logic power goal, 48.02 mW against 47.8)
+     - 5aef4ce / 1998365
+     - sign-off, frozen layout
+     - +0.651 (func, 1998365)
+     - 0
+     - +0.126
+     - 
+     - 0
+     - 1.072
+     - west_port_1_4.rst
