@@ -370,6 +370,17 @@ that leaves a channel of 942.8 um between the rows.
    * - west pins
      - ``clk_line`` and the ``cin_`` port, along the channel
      - header lookup abuts there
+   * - west port registers
+     - every register of ``qm_cell_in`` in a region 40 um wide at the west
+       pins, reaching 30 um past the outermost ``cin_`` pins
+     - the port's 32 data wires switch with almost every word; placed
+       freely, the port followed the core 1.4 mm east and the repair drove
+       those wires with about 200 inverters
+   * - east port registers
+     - the ``cm_`` port and skid registers in a region 40 um wide at the
+       east pins, reaching 30 um past the outermost ``cm_`` pins
+     - the long wire from the holding FIFO lies ahead of them, in a whole
+       cycle
    * - east pins
      - the ``cm_`` port, along the channel
      - next to the state banks and the east pipeline

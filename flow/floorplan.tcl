@@ -236,6 +236,25 @@ foreach bterm [$block getBTerms] {
 hold_registers u_east_out.port {^u_east_out\.(cm_|skid_|port_last_q|cell_sent)} \
   [expr {$core_right - $east_port_width}] [expr {$east_low - $east_port_reach}] $core_right [expr {$east_high + $east_port_reach}]
 
+# Hold the west port registers at the west pins
+# The west port's 32 data wires switch with almost every word.
+# Left to the placer, qm_cell_in followed the core 1.4 mm east of its pins,
+# and the repair drove those wires with 202 inverters, 0.91 mW of the
+# sign-off's power on the workload (a layout of commit 1998365). At the
+# pins the wires are short, and the crossing's line side follows the port
+# west.
+set west_low 1e9
+set west_high -1e9
+foreach bterm [$block getBTerms] {
+  if {[string match cin_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set west_low [expr {min($west_low, [$box yMin] / double($dbu))}]
+    set west_high [expr {max($west_high, [$box yMax] / double($dbu))}]
+  }
+}
+hold_registers u_cell_in.port {^u_cell_in\.} \
+  $core_left [expr {$west_low - $west_port_reach}] [expr {$core_left + $west_port_width}] [expr {$west_high + $west_port_reach}]
+
 # Hold the holding FIFO's port-1 read registers beside its data pins
 # Port 1 returns its data after the falling edge. With the east port at the
 # east pins, its word register and the command register followed it 2.6 mm

@@ -20,6 +20,10 @@ set hold_strip_width 40.0
 set east_port_width 40.0
 set east_port_reach 30.0
 
+# West port registers, held beside their pins
+set west_port_width 40.0
+set west_port_reach 30.0
+
 # The holding FIFO's port-1 read registers, held beside its data pins
 set hold_read_width 30.0
 
