@@ -350,13 +350,14 @@ Each run has a record of its own in this folder.
      - release_1_3.rst
    * - release 1.4: clean ``make signoff`` of the west port mend (first run
        failed electrical on the clock hubs' slew, second failed only the
-       logic power goal, 48.02 mW against 47.8)
-     - 5aef4ce / 1998365
-     - sign-off, frozen layout
-     - +0.651 (func, 1998365)
+       logic power goal, 48.02 mW against 47.8; third, with the west port
+       held at its pins, passed both layouts, 46.68 and 48.53 mW)
+     - 5aef4ce / 1998365 / 60fbd97
+     - sign-off, frozen layout / ECO (60fbd97)
+     - +0.412 / +0.108 (func, 60fbd97)
      - 0
-     - +0.126
+     - +0.097 / +0.102
      - 
      - 0
-     - 1.072
+     - 1.078 / 1.140
      - west_port_1_4.rst
