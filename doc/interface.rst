@@ -376,8 +376,9 @@ The push-out counter counts every slot that push-out returns.
 
 Push-out runs from phase 0 of the cell time after the victim is picked, when
 it captures the victim, to the phase 0 that follows the first phase 11 after
-its last step. It returns its first slot at phase 5 of that cell time, or at
-phase 7 when it keeps a queued EOF cell.
+its last step. When it finds nothing to remove, push-out ends at the capture.
+It returns its first slot at phase 5 of that cell time, or at phase 7 when it
+keeps a queued EOF cell.
 
 * If the tail frame is still arriving, the rest of it is discarded through its
   EOF cell, which is discarded too.
