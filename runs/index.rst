@@ -351,7 +351,8 @@ Each run has a record of its own in this folder.
    * - release 1.4: clean ``make signoff`` of the west port mend (first run
        failed electrical on the clock hubs' slew, second failed only the
        logic power goal, 48.02 mW against 47.8; third, with the west port
-       held at its pins, passed both layouts, 46.68 and 48.53 mW)
+       held at its pins, passed both layouts, 46.68 and 48.53 mW;
+       ``make release`` on that build passed both)
      - 5aef4ce / 1998365 / 60fbd97
      - sign-off, frozen layout / ECO (60fbd97)
      - +0.412 / +0.108 (func, 60fbd97)
